@@ -214,6 +214,22 @@ carries each fix. A later change to the architecture is reviewed the same way an
        back, and each write answered without an error is read back. No read may return a value whose
        write was answered with ``apb_pslverr``. With the earlier bridge, whose core half did not wait
        for the APB half's view, the phase failed in 6 of its 56 trials, at each of the four phases.
+   * - R20
+     - major
+     - Review of the 64 um spine, which replaced the plan's 48 um after the top's global routing
+       overflowed (runs top_grt_1 and top_grt_2). Counted on the floorplan database with the router's
+       reserves and the grid's via stacks, a cut through the tracker SRAMs has about 1,280 horizontal
+       tracks against 860 crossing nets, and the west end 1,640 against 1,200. The same review found the
+       grid left M8 out over the partitions, 76% of the block, so each M9 strap there reached a bump only
+       through up to 150 um of M9 and the spine's M8. With each rail's bumps 57 um apart, scaling a
+       measured case gives about 2.7% of drop against the top's 1.4%. It also found the ``core_clk`` pin
+       3.2 um from the next south pin, against the 4 um that the pin plan gives it.
+     - M8 straps, 2 um wide and alternating every 5.4 um, are drawn over the partitions between their M6
+       pin pairs and joined to the M9 straps. The south pins start at 125 um. The spine's own height
+       changes no partition, channel, margin, pin order or M7 reservation count, and adds at most 16 um to a
+       spine crossing (about 2.4 ps at SS).
+     - The top's global routing, IR drop and skew on the 64 um spine (``runs/top_route.rst``) and the
+       sign-off run of the top.
 
 The reviewers also checked these points and found them sound: a fill and a snoop for one line in the same
 cycle, holding a fill in the window until older lookups have compared, one read-modify-write per table

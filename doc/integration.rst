@@ -18,23 +18,23 @@ Coordinates are in um from the block's lower-left corner.
      - Rev A
      - Rev B
    * - block outline (width x height)
-     - 296 x 310
-     - 272.32 x 310
+     - 296 x 372.24
+     - 272.32 x 372.24
    * - partition outline
-     - 140 x 127
-     - 128.16 x 127
+     - 140 x 150.12
+     - 128.16 x 150.12
    * - lower-left partition origin
-     - (4, 4)
-     - (4, 4)
+     - (3.984, 4)
+     - (3.984, 4)
    * - lower-right partition origin
-     - (152, 4)
+     - (152.016, 4)
      - (140.16, 4)
    * - upper partitions origin (left, right)
-     - (4, 179), (152, 179)
-     - (4, 179), (140.16, 179)
+     - (3.984, 218.12), (152.016, 218.12)
+     - (3.984, 218.12), (140.16, 218.12)
    * - spine
-     - y from 131 to 179, full width
-     - y from 131 to 179, full width
+     - y from 154.12 to 218.12, full width
+     - y from 154.12 to 218.12, full width
 
 The upper partitions are placed R0 and the lower ones MX, so every partition faces the spine. The block
 holds 34 SRAM macros, eight in each partition and two in the spine.
@@ -53,7 +53,7 @@ Pins
    * - west
      - ``snp_in0`` to ``snp_in3``, ``snp_out0`` to ``snp_out3``
      - 816
-     - M4 and M6, within and beside the spine
+     - M4 and M6, within the spine
    * - north
      - ``upd0`` to ``upd3`` (CPU clusters)
      - 168
@@ -86,7 +86,9 @@ Layers
 Power delivery
 --------------
 
-The block's grid is an M8 and M9 mesh fed from flip-chip bumps, which we assume at a 40 um pitch. It
+The block's grid is an M8 and M9 mesh fed from flip-chip bumps, which we assume at a 40 um pitch from
+(20, 20) um, VDD and VSS alternating along each row and column, each with a 16 um square pad. The
+top's static drop is analysed with each bump feeding the M9 straps of its rail under its pad. It
 reaches the partitions' M6 power through via stacks, and M5 and M6 straps spread it in the partitions and
 the spine. The static drop limit of 2% per rail is shared as 0.6% inside a partition and 1.4% in the top,
 since the drops of the two levels add. The analysis takes 2.0 mW for each 256x64 SRAM and 1.2 mW for each 64x64 SRAM,

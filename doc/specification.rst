@@ -442,8 +442,8 @@ Floorplan
      - Rev A
      - Rev B
    * - block outline (width x height)
-     - 296 x 356.24 um
-     - 272.32 x 356.24 um
+     - 296 x 372.24 um
+     - 272.32 x 372.24 um
    * - partition outline
      - 140 x 150.12 um
      - 128.16 x 150.12 um
@@ -460,16 +460,19 @@ Floorplan
      - 4 um each
      - 4 um each
    * - spine height
-     - 48 um
-     - 48 um
+     - 64 um
+     - 64 um
    * - partition starting utilization
      - 50.35%
      - about 55.1%
 
 The four partitions stand in a 2 x 2 arrangement about a horizontal spine that runs the full width. The
 upper pair is placed R0 and the lower pair MX, so the pins of every partition face the spine. The width is
-4 + 140 + 8 + 140 + 4 = 296 um and the height 4 + 150.12 + 48 + 150.12 + 4 = 356.24 um. The 8 um channel
+4 + 140 + 8 + 140 + 4 = 296 um and the height 4 + 150.12 + 64 + 150.12 + 4 = 372.24 um. The 8 um channel
 is below the requirements' 12 um limit for plain channels.
+
+The plan gave the spine 48 um. Global routing of the top on that spine did not converge (runs top_grt_1
+and top_grt_2, see "Spine"), so the spine is 64 um high (review row R20).
 
 Partition
 ~~~~~~~~~
@@ -512,11 +515,20 @@ The ingress, the tracker with its two SRAMs (8.36 x 28 um each), the egress and 
 arbiters stand at the west end under the snoop pins. The epoch controller, the APB bridge and the clock
 and reset roots are in the centre, and the update port registers under their pins. The west edge carries
 816 snoop pins, 98 for each input port (valid, ready, 96 data bits) and 106 for each output port (valid,
-ready, 96 data bits, 8 target bits), so 4 x 98 + 4 x 106 = 816, on M4 and M6 within and beside the
-spine. The spine's 48 um of edge alone offers 1,000 M4 tracks (48 nm pitch) and 750 M6 tracks (64 nm
+ready, 96 data bits, 8 target bits), so 4 x 98 + 4 x 106 = 816, on M4 and M6 within the
+spine. The spine's 64 um of edge alone offers 1,333 M4 tracks (48 nm pitch) and 1,000 M6 tracks (64 nm
 pitch). The CPU update ports are on the north edge, the GPU update ports, APB, clocks, resets, scan
 and ``upd_link_up`` on the south edge, both on M7, and the accelerator update ports on the east edge
 within the spine. The pins are listed by edge in *Snoop filter integration notes*, section "Pins".
+
+The tracker SRAMs block M1 to M4, so over them M6 is the only horizontal layer. Counted on the floorplan
+database with the router's reserves and the grid's via stacks, the worst cut through the SRAMs (at an M5
+strap column) offers about 890 horizontal tracks on a 48 um spine, against about 1,030 nets that cross it
+at global placement. Global routing overflowed there, and in the snoop logic at the spine's west end
+(x = 60 to 100 um), which the placement density packs into the spine's height. On a 64 um spine the same
+cut offers about 1,280 tracks against about 860 crossing nets, and the west end about 1,640 against
+1,200. The SRAM pair stands at x = 200 um, centred in the spine's height, where fewer nets cross than at
+the west end.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -529,7 +541,12 @@ obstructions cover only the M7 that the block uses (review row R17). At a 64 nm 
 1,540 of the 4,625 vertical M7 tracks in Rev A and about 1,420 of 4,255 in Rev B. The north and south update pins reach the spine on M7 over the partitions.
 
 The M8 and M9 mesh is fed from flip-chip bumps, with M5 and M6 straps in the partitions and the
-spine. The requirements allow a static drop of 2% per rail. The drops of the two levels add, so we give
+spine. The M9 straps run north and south over the whole block, 1.6 um wide, and reach the partitions' M6
+pins and the spine's M5 straps through via stacks in the gaps of the M7 reservation. The M8 straps run
+east and west, 1.6 um wide in the spine and 2 um wide over the partitions, where they stand between the
+partitions' M6 pin pairs, so that only the M9 straps need stacks there.
+
+The requirements allow a static drop of 2% per rail. The drops of the two levels add, so we give
 0.6% to the partition and 1.4% to the top. The analysis uses 2.0 mW for each 256x64 SRAM and 1.2 mW for
 each 64x64 SRAM.
 

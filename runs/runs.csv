@@ -25,3 +25,4 @@ top_cts_balance,2026-12-23,18a08f1,snoop_filter,clock tree,48,45038,-0.6,-0.6,10
 top_grt_probe_2,2026-12-23,18a08f1,snoop_filter,global route (unrepaired; five rounds),48,45038,,,,1787,,,,top_route.rst
 top_place_4,2026-12-23,231b807,snoop_filter,global placement,48,45426,-0.1,-0.1,11.7,,,,,top_placement.rst
 top_cts_2,2026-12-23,231b807,snoop_filter,clock tree,48,45426,0.3,0,10.0,,,8712,,top_clock_tree.rst
+top_grt_2,2026-12-23,cd7977d,snoop_filter,global route (stopped at session end; overflow 2791 at round 1 iteration 10),48,45426,,,,2791,,,,top_route.rst

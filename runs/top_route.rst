@@ -137,3 +137,48 @@ the result table at the spine's east end, near the partitions' pins, while the p
 East of x = 200 um, 1,150 or fewer cross, and beyond 228 um under 900. Lowering the reserve of M2 and M4
 instead, or over the SRAMs' columns alone, gave 1,335 to 4,702 of overflow in the same five rounds, no
 cure. The next floorplan moves the SRAM pair to x = 200 um (``flow/snoop_filter/floorplan.tcl``).
+
+top_grt_2: the SRAM pair at x = 200 um
+--------------------------------------
+
+top_grt_2 routed the tree of top_cts_2 (commit cd7977d, the routed slice's views of slice_route_2) with
+M7 open over the partitions. It stopped with the session's end in its eleventh round of rip-up, 22
+minutes after the 13 minutes of pin access. Its congestion reports give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - congestion report
+     - gcells over capacity
+     - total overflow
+   * - round 1, iteration 5
+     - 1,138
+     - 3,856
+   * - round 1, iteration 10
+     - 742
+     - 2,791
+
+We summed the overflow of iteration 10 by place, in 20 um columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - overflow
+   * - horizontal, spine, x = 200 to 220 um (over and beside the SRAM pair)
+     - 1,400
+   * - horizontal, spine, x = 60 to 100 um (snoop logic at the west end)
+     - 840
+   * - horizontal, rest of the spine
+     - 66
+   * - vertical, M7 over the upper and lower right partitions
+     - 476
+
+Over the SRAMs the horizontal gcells hold 7 or 8 M6 tracks after the reserve and carry 9 to 14 wires.
+The vertical overflow comes from update wires that the router moved under the M9 straps, where the via
+stacks to the partitions take every M7 track of a gcell each 5.4 um (``capacity:0 usage:1``); their
+pins are on free tracks. Moving the SRAMs east thus moved the horizontal overflow with them. A cut
+through the SRAMs keeps 20 um of M2, M4 and M6 and 28 um of M6 alone, about 20 x 30 + 28 x 14 = 990
+tracks without M2, against 1,150 crossing nets there, and the west end's logic fills its 48 um at the
+placement density of 0.65. The spine is therefore 64 um high from here on, which gives such a cut about
+1,470 tracks and the west end a third more height (see the specification, section "Floorplan").

@@ -44,3 +44,427 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER SOURCES
+# Assumed flip-chip bumps (integration notes, section "Power delivery"). Written by
+# scripts/bump_sources.tcl from the floorplan database (make top-bumps).
+[power]
+sources.VDD = [
+  ["M9", 20.464, 12.000],
+  ["M9", 20.464, 16.000],
+  ["M9", 20.464, 20.000],
+  ["M9", 20.464, 24.000],
+  ["M9", 20.464, 28.000],
+  ["M9", 20.464, 92.000],
+  ["M9", 20.464, 96.000],
+  ["M9", 20.464, 100.000],
+  ["M9", 20.464, 104.000],
+  ["M9", 20.464, 108.000],
+  ["M9", 20.464, 172.000],
+  ["M9", 20.464, 176.000],
+  ["M9", 20.464, 180.000],
+  ["M9", 20.464, 184.000],
+  ["M9", 20.464, 188.000],
+  ["M9", 20.464, 252.000],
+  ["M9", 20.464, 256.000],
+  ["M9", 20.464, 260.000],
+  ["M9", 20.464, 264.000],
+  ["M9", 20.464, 268.000],
+  ["M9", 20.464, 332.000],
+  ["M9", 20.464, 336.000],
+  ["M9", 20.464, 340.000],
+  ["M9", 20.464, 344.000],
+  ["M9", 20.464, 348.000],
+  ["M9", 57.328, 52.000],
+  ["M9", 57.328, 56.000],
+  ["M9", 57.328, 60.000],
+  ["M9", 57.328, 64.000],
+  ["M9", 57.328, 68.000],
+  ["M9", 57.328, 132.000],
+  ["M9", 57.328, 136.000],
+  ["M9", 57.328, 140.000],
+  ["M9", 57.328, 144.000],
+  ["M9", 57.328, 148.000],
+  ["M9", 57.328, 212.000],
+  ["M9", 57.328, 216.000],
+  ["M9", 57.328, 220.000],
+  ["M9", 57.328, 224.000],
+  ["M9", 57.328, 228.000],
+  ["M9", 57.328, 292.000],
+  ["M9", 57.328, 296.000],
+  ["M9", 57.328, 300.000],
+  ["M9", 57.328, 304.000],
+  ["M9", 57.328, 308.000],
+  ["M9", 106.480, 12.000],
+  ["M9", 106.480, 16.000],
+  ["M9", 106.480, 20.000],
+  ["M9", 106.480, 24.000],
+  ["M9", 106.480, 28.000],
+  ["M9", 94.192, 12.000],
+  ["M9", 94.192, 16.000],
+  ["M9", 94.192, 20.000],
+  ["M9", 94.192, 24.000],
+  ["M9", 94.192, 28.000],
+  ["M9", 106.480, 92.000],
+  ["M9", 106.480, 96.000],
+  ["M9", 106.480, 100.000],
+  ["M9", 106.480, 104.000],
+  ["M9", 106.480, 108.000],
+  ["M9", 94.192, 92.000],
+  ["M9", 94.192, 96.000],
+  ["M9", 94.192, 100.000],
+  ["M9", 94.192, 104.000],
+  ["M9", 94.192, 108.000],
+  ["M9", 106.480, 172.000],
+  ["M9", 106.480, 176.000],
+  ["M9", 106.480, 180.000],
+  ["M9", 106.480, 184.000],
+  ["M9", 106.480, 188.000],
+  ["M9", 94.192, 172.000],
+  ["M9", 94.192, 176.000],
+  ["M9", 94.192, 180.000],
+  ["M9", 94.192, 184.000],
+  ["M9", 94.192, 188.000],
+  ["M9", 106.480, 252.000],
+  ["M9", 106.480, 256.000],
+  ["M9", 106.480, 260.000],
+  ["M9", 106.480, 264.000],
+  ["M9", 106.480, 268.000],
+  ["M9", 94.192, 252.000],
+  ["M9", 94.192, 256.000],
+  ["M9", 94.192, 260.000],
+  ["M9", 94.192, 264.000],
+  ["M9", 94.192, 268.000],
+  ["M9", 106.480, 332.000],
+  ["M9", 106.480, 336.000],
+  ["M9", 106.480, 340.000],
+  ["M9", 106.480, 344.000],
+  ["M9", 106.480, 348.000],
+  ["M9", 94.192, 332.000],
+  ["M9", 94.192, 336.000],
+  ["M9", 94.192, 340.000],
+  ["M9", 94.192, 344.000],
+  ["M9", 94.192, 348.000],
+  ["M9", 143.344, 52.000],
+  ["M9", 143.344, 56.000],
+  ["M9", 143.344, 60.000],
+  ["M9", 143.344, 64.000],
+  ["M9", 143.344, 68.000],
+  ["M9", 143.344, 132.000],
+  ["M9", 143.344, 136.000],
+  ["M9", 143.344, 140.000],
+  ["M9", 143.344, 144.000],
+  ["M9", 143.344, 148.000],
+  ["M9", 143.344, 212.000],
+  ["M9", 143.344, 216.000],
+  ["M9", 143.344, 220.000],
+  ["M9", 143.344, 224.000],
+  ["M9", 143.344, 228.000],
+  ["M9", 143.344, 292.000],
+  ["M9", 143.344, 296.000],
+  ["M9", 143.344, 300.000],
+  ["M9", 143.344, 304.000],
+  ["M9", 143.344, 308.000],
+  ["M9", 180.208, 12.000],
+  ["M9", 180.208, 16.000],
+  ["M9", 180.208, 20.000],
+  ["M9", 180.208, 24.000],
+  ["M9", 180.208, 28.000],
+  ["M9", 180.208, 92.000],
+  ["M9", 180.208, 96.000],
+  ["M9", 180.208, 100.000],
+  ["M9", 180.208, 104.000],
+  ["M9", 180.208, 108.000],
+  ["M9", 180.208, 172.000],
+  ["M9", 180.208, 176.000],
+  ["M9", 180.208, 180.000],
+  ["M9", 180.208, 184.000],
+  ["M9", 180.208, 188.000],
+  ["M9", 180.208, 252.000],
+  ["M9", 180.208, 256.000],
+  ["M9", 180.208, 260.000],
+  ["M9", 180.208, 264.000],
+  ["M9", 180.208, 268.000],
+  ["M9", 180.208, 332.000],
+  ["M9", 180.208, 336.000],
+  ["M9", 180.208, 340.000],
+  ["M9", 180.208, 344.000],
+  ["M9", 180.208, 348.000],
+  ["M9", 217.072, 52.000],
+  ["M9", 217.072, 56.000],
+  ["M9", 217.072, 60.000],
+  ["M9", 217.072, 64.000],
+  ["M9", 217.072, 68.000],
+  ["M9", 217.072, 132.000],
+  ["M9", 217.072, 136.000],
+  ["M9", 217.072, 140.000],
+  ["M9", 217.072, 144.000],
+  ["M9", 217.072, 148.000],
+  ["M9", 217.072, 212.000],
+  ["M9", 217.072, 216.000],
+  ["M9", 217.072, 220.000],
+  ["M9", 217.072, 224.000],
+  ["M9", 217.072, 228.000],
+  ["M9", 217.072, 292.000],
+  ["M9", 217.072, 296.000],
+  ["M9", 217.072, 300.000],
+  ["M9", 217.072, 304.000],
+  ["M9", 217.072, 308.000],
+  ["M9", 266.224, 12.000],
+  ["M9", 266.224, 16.000],
+  ["M9", 266.224, 20.000],
+  ["M9", 266.224, 24.000],
+  ["M9", 266.224, 28.000],
+  ["M9", 253.936, 12.000],
+  ["M9", 253.936, 16.000],
+  ["M9", 253.936, 20.000],
+  ["M9", 253.936, 24.000],
+  ["M9", 253.936, 28.000],
+  ["M9", 266.224, 92.000],
+  ["M9", 266.224, 96.000],
+  ["M9", 266.224, 100.000],
+  ["M9", 266.224, 104.000],
+  ["M9", 266.224, 108.000],
+  ["M9", 253.936, 92.000],
+  ["M9", 253.936, 96.000],
+  ["M9", 253.936, 100.000],
+  ["M9", 253.936, 104.000],
+  ["M9", 253.936, 108.000],
+  ["M9", 266.224, 172.000],
+  ["M9", 266.224, 176.000],
+  ["M9", 266.224, 180.000],
+  ["M9", 266.224, 184.000],
+  ["M9", 266.224, 188.000],
+  ["M9", 253.936, 172.000],
+  ["M9", 253.936, 176.000],
+  ["M9", 253.936, 180.000],
+  ["M9", 253.936, 184.000],
+  ["M9", 253.936, 188.000],
+  ["M9", 266.224, 252.000],
+  ["M9", 266.224, 256.000],
+  ["M9", 266.224, 260.000],
+  ["M9", 266.224, 264.000],
+  ["M9", 266.224, 268.000],
+  ["M9", 253.936, 252.000],
+  ["M9", 253.936, 256.000],
+  ["M9", 253.936, 260.000],
+  ["M9", 253.936, 264.000],
+  ["M9", 253.936, 268.000],
+  ["M9", 266.224, 332.000],
+  ["M9", 266.224, 336.000],
+  ["M9", 266.224, 340.000],
+  ["M9", 266.224, 344.000],
+  ["M9", 266.224, 348.000],
+  ["M9", 253.936, 332.000],
+  ["M9", 253.936, 336.000],
+  ["M9", 253.936, 340.000],
+  ["M9", 253.936, 344.000],
+  ["M9", 253.936, 348.000],
+]
+sources.VSS = [
+  ["M9", 17.392, 52.000],
+  ["M9", 17.392, 56.000],
+  ["M9", 17.392, 60.000],
+  ["M9", 17.392, 64.000],
+  ["M9", 17.392, 68.000],
+  ["M9", 17.392, 132.000],
+  ["M9", 17.392, 136.000],
+  ["M9", 17.392, 140.000],
+  ["M9", 17.392, 144.000],
+  ["M9", 17.392, 148.000],
+  ["M9", 17.392, 212.000],
+  ["M9", 17.392, 216.000],
+  ["M9", 17.392, 220.000],
+  ["M9", 17.392, 224.000],
+  ["M9", 17.392, 228.000],
+  ["M9", 17.392, 292.000],
+  ["M9", 17.392, 296.000],
+  ["M9", 17.392, 300.000],
+  ["M9", 17.392, 304.000],
+  ["M9", 17.392, 308.000],
+  ["M9", 66.544, 12.000],
+  ["M9", 66.544, 16.000],
+  ["M9", 66.544, 20.000],
+  ["M9", 66.544, 24.000],
+  ["M9", 66.544, 28.000],
+  ["M9", 54.256, 12.000],
+  ["M9", 54.256, 16.000],
+  ["M9", 54.256, 20.000],
+  ["M9", 54.256, 24.000],
+  ["M9", 54.256, 28.000],
+  ["M9", 66.544, 92.000],
+  ["M9", 66.544, 96.000],
+  ["M9", 66.544, 100.000],
+  ["M9", 66.544, 104.000],
+  ["M9", 66.544, 108.000],
+  ["M9", 54.256, 92.000],
+  ["M9", 54.256, 96.000],
+  ["M9", 54.256, 100.000],
+  ["M9", 54.256, 104.000],
+  ["M9", 54.256, 108.000],
+  ["M9", 66.544, 172.000],
+  ["M9", 66.544, 176.000],
+  ["M9", 66.544, 180.000],
+  ["M9", 66.544, 184.000],
+  ["M9", 66.544, 188.000],
+  ["M9", 54.256, 172.000],
+  ["M9", 54.256, 176.000],
+  ["M9", 54.256, 180.000],
+  ["M9", 54.256, 184.000],
+  ["M9", 54.256, 188.000],
+  ["M9", 66.544, 252.000],
+  ["M9", 66.544, 256.000],
+  ["M9", 66.544, 260.000],
+  ["M9", 66.544, 264.000],
+  ["M9", 66.544, 268.000],
+  ["M9", 54.256, 252.000],
+  ["M9", 54.256, 256.000],
+  ["M9", 54.256, 260.000],
+  ["M9", 54.256, 264.000],
+  ["M9", 54.256, 268.000],
+  ["M9", 66.544, 332.000],
+  ["M9", 66.544, 336.000],
+  ["M9", 66.544, 340.000],
+  ["M9", 66.544, 344.000],
+  ["M9", 66.544, 348.000],
+  ["M9", 54.256, 332.000],
+  ["M9", 54.256, 336.000],
+  ["M9", 54.256, 340.000],
+  ["M9", 54.256, 344.000],
+  ["M9", 54.256, 348.000],
+  ["M9", 103.408, 52.000],
+  ["M9", 103.408, 56.000],
+  ["M9", 103.408, 60.000],
+  ["M9", 103.408, 64.000],
+  ["M9", 103.408, 68.000],
+  ["M9", 103.408, 132.000],
+  ["M9", 103.408, 136.000],
+  ["M9", 103.408, 140.000],
+  ["M9", 103.408, 144.000],
+  ["M9", 103.408, 148.000],
+  ["M9", 103.408, 212.000],
+  ["M9", 103.408, 216.000],
+  ["M9", 103.408, 220.000],
+  ["M9", 103.408, 224.000],
+  ["M9", 103.408, 228.000],
+  ["M9", 103.408, 292.000],
+  ["M9", 103.408, 296.000],
+  ["M9", 103.408, 300.000],
+  ["M9", 103.408, 304.000],
+  ["M9", 103.408, 308.000],
+  ["M9", 140.272, 12.000],
+  ["M9", 140.272, 16.000],
+  ["M9", 140.272, 20.000],
+  ["M9", 140.272, 24.000],
+  ["M9", 140.272, 28.000],
+  ["M9", 140.272, 92.000],
+  ["M9", 140.272, 96.000],
+  ["M9", 140.272, 100.000],
+  ["M9", 140.272, 104.000],
+  ["M9", 140.272, 108.000],
+  ["M9", 140.272, 172.000],
+  ["M9", 140.272, 176.000],
+  ["M9", 140.272, 180.000],
+  ["M9", 140.272, 184.000],
+  ["M9", 140.272, 188.000],
+  ["M9", 140.272, 252.000],
+  ["M9", 140.272, 256.000],
+  ["M9", 140.272, 260.000],
+  ["M9", 140.272, 264.000],
+  ["M9", 140.272, 268.000],
+  ["M9", 140.272, 332.000],
+  ["M9", 140.272, 336.000],
+  ["M9", 140.272, 340.000],
+  ["M9", 140.272, 344.000],
+  ["M9", 140.272, 348.000],
+  ["M9", 177.136, 52.000],
+  ["M9", 177.136, 56.000],
+  ["M9", 177.136, 60.000],
+  ["M9", 177.136, 64.000],
+  ["M9", 177.136, 68.000],
+  ["M9", 177.136, 132.000],
+  ["M9", 177.136, 136.000],
+  ["M9", 177.136, 140.000],
+  ["M9", 177.136, 144.000],
+  ["M9", 177.136, 148.000],
+  ["M9", 177.136, 212.000],
+  ["M9", 177.136, 216.000],
+  ["M9", 177.136, 220.000],
+  ["M9", 177.136, 224.000],
+  ["M9", 177.136, 228.000],
+  ["M9", 177.136, 292.000],
+  ["M9", 177.136, 296.000],
+  ["M9", 177.136, 300.000],
+  ["M9", 177.136, 304.000],
+  ["M9", 177.136, 308.000],
+  ["M9", 226.288, 12.000],
+  ["M9", 226.288, 16.000],
+  ["M9", 226.288, 20.000],
+  ["M9", 226.288, 24.000],
+  ["M9", 226.288, 28.000],
+  ["M9", 214.000, 12.000],
+  ["M9", 214.000, 16.000],
+  ["M9", 214.000, 20.000],
+  ["M9", 214.000, 24.000],
+  ["M9", 214.000, 28.000],
+  ["M9", 226.288, 92.000],
+  ["M9", 226.288, 96.000],
+  ["M9", 226.288, 100.000],
+  ["M9", 226.288, 104.000],
+  ["M9", 226.288, 108.000],
+  ["M9", 214.000, 92.000],
+  ["M9", 214.000, 96.000],
+  ["M9", 214.000, 100.000],
+  ["M9", 214.000, 104.000],
+  ["M9", 214.000, 108.000],
+  ["M9", 226.288, 172.000],
+  ["M9", 226.288, 176.000],
+  ["M9", 226.288, 180.000],
+  ["M9", 226.288, 184.000],
+  ["M9", 226.288, 188.000],
+  ["M9", 214.000, 172.000],
+  ["M9", 214.000, 176.000],
+  ["M9", 214.000, 180.000],
+  ["M9", 214.000, 184.000],
+  ["M9", 214.000, 188.000],
+  ["M9", 226.288, 252.000],
+  ["M9", 226.288, 256.000],
+  ["M9", 226.288, 260.000],
+  ["M9", 226.288, 264.000],
+  ["M9", 226.288, 268.000],
+  ["M9", 214.000, 252.000],
+  ["M9", 214.000, 256.000],
+  ["M9", 214.000, 260.000],
+  ["M9", 214.000, 264.000],
+  ["M9", 214.000, 268.000],
+  ["M9", 226.288, 332.000],
+  ["M9", 226.288, 336.000],
+  ["M9", 226.288, 340.000],
+  ["M9", 226.288, 344.000],
+  ["M9", 226.288, 348.000],
+  ["M9", 214.000, 332.000],
+  ["M9", 214.000, 336.000],
+  ["M9", 214.000, 340.000],
+  ["M9", 214.000, 344.000],
+  ["M9", 214.000, 348.000],
+  ["M9", 263.152, 52.000],
+  ["M9", 263.152, 56.000],
+  ["M9", 263.152, 60.000],
+  ["M9", 263.152, 64.000],
+  ["M9", 263.152, 68.000],
+  ["M9", 263.152, 132.000],
+  ["M9", 263.152, 136.000],
+  ["M9", 263.152, 140.000],
+  ["M9", 263.152, 144.000],
+  ["M9", 263.152, 148.000],
+  ["M9", 263.152, 212.000],
+  ["M9", 263.152, 216.000],
+  ["M9", 263.152, 220.000],
+  ["M9", 263.152, 224.000],
+  ["M9", 263.152, 228.000],
+  ["M9", 263.152, 292.000],
+  ["M9", 263.152, 296.000],
+  ["M9", 263.152, 300.000],
+  ["M9", 263.152, 304.000],
+  ["M9", 263.152, 308.000],
+]

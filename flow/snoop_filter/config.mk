@@ -52,10 +52,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
                            $(SLICE_ABSTRACT)/filter_slice_typical.lib
 
 # FLOORPLAN
-# The core stands 2.16 um (40 sites, eight rows) inside the die, 5401 sites by 1303 rows, so the
-# 4 um margins beside the partitions hold no rows once the tap step cuts the macro halos.
-export DIE_AREA = 0 0 296 356.24
-export CORE_AREA = 2.16 2.16 293.814 353.97
+# The core stands 2.16 um (40 sites, eight rows) inside the die, 5401 sites by 1362 rows, so the
+# 4 um margins beside the partitions hold no rows once the tap step cuts the macro halos. The
+# spine is 64 um high, 16 um more than planned, so that a cut through the tracker SRAMs keeps
+# 36 um of every horizontal layer (runs top_grt_1 and top_grt_2, review row R20).
+export DIE_AREA = 0 0 296 372.24
+export CORE_AREA = 2.16 2.16 293.814 369.90
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/m7_reserve.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -69,6 +71,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/partition_straps.tcl
 
 # PLACEMENT
 # The top's logic fills about half of the spine. A density of 0.65 keeps the snoop logic near

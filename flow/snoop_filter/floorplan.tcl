@@ -53,14 +53,11 @@ set spine_bottom [expr {[lindex $row_y 0] + $slice_height}]
 set spine_top [lindex $row_y 1]
 
 # TRACKER SRAMS
-# The two SRAMs stand side by side, centred in the spine's height, 200 um from the die's west edge.
-# They fill 28 of the spine's 48 um and block M1 to M4, so every cut through them keeps only the
-# bands above and below and M6 over them. At the west end about 1,300 nets cross each cut between
-# the snoop ports and the rest of the spine, as many as such a cut can carry, and global routing
-# overflowed there (runs top_grt_1 and top_grt_probe_2). East of 200 um about 1,150 or fewer cross, and the pair still
-# ends 37 um inside the Rev B east edge. The west one is mirrored (MY), so both pin edges (the
-# master's left edge) face the 16 um channel between them, where the tracker's SRAM registers go.
-# The bottoms are on the M4 pitch, so the SRAM pins meet the top's M4 tracks.
+# The two SRAMs stand side by side, centred in the spine's height, 200 um from the die's west edge,
+# where fewer nets cross the spine than at its west end, and 37 um inside the Rev B east edge. They
+# block M1 to M4, so over them M6 alone carries the spine's east-west wires. The west one is mirrored
+# (MY), so both pin edges (the master's left edge) face the 16 um channel between them, where the
+# tracker's SRAM registers go. The bottoms are on the M4 pitch, so the SRAM pins meet the top's M4 tracks.
 set trackers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {

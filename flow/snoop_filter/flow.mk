@@ -15,67 +15,61 @@ TOP_FLOW = $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-TOP_SOURCES = rtl/sf_pkg.sv rtl/snoop_filter.sv $(wildcard rtl/top_*.sv) rtl/sf_tracker_ram.sv \
-	rtl/sf_sync_2ff.sv rtl/sf_reset_sync.sv rtl/sf_clock_gate.sv
-TOP_VIEWS = $(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib)
-TOP_HOOKS = $(addprefix flow/snoop_filter/,m7_reserve.tcl floorplan.tcl pins.tcl keepouts.tcl pdn.tcl) \
-	flow/common/scan_swap.tcl
+comma := ,
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-abstract \
-	top-handoff top-timing top-early top-clean
+	top-handoff top-timing top-bumps top-early top-clean
+
+# STAGE INPUTS
+# Each stage keeps its results while its inputs' content, and every earlier stage's, is unchanged.
+# The slice's views count as synthesis inputs, since every later stage reads them.
+TOP_STAGE_INPUTS = \
+	1_synth=$(subst $(eval) ,$(comma),rtl/sf_pkg.sv rtl/snoop_filter.sv $(sort $(wildcard rtl/top_*.sv)) \
+		rtl/sf_tracker_ram.sv rtl/sf_sync_2ff.sv rtl/sf_reset_sync.sv rtl/sf_clock_gate.sv \
+		constraints/snoop_filter/flow.sdc constraints/snoop_filter/func.sdc \
+		flow/snoop_filter/config.mk flow/snoop_filter/flow.mk \
+		$(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib)) \
+	2_floorplan=$(subst $(eval) ,$(comma),$(addprefix flow/snoop_filter/,m7_reserve.tcl floorplan.tcl pins.tcl \
+		keepouts.tcl pdn.tcl partition_straps.tcl) flow/common/scan_swap.tcl) \
+	3_place=flow/snoop_filter/scan_stitch.tcl,flow/snoop_filter/place_repair.tcl \
+	4_cts=$(subst $(eval) ,$(comma),$(addprefix flow/snoop_filter/,pre_clock_tree.tcl post_clock_tree.tcl) \
+		flow/common/pre_cts.tcl flow/common/post_cts.tcl) \
+	5_route=flow/snoop_filter/global_route.tcl,flow/snoop_filter/global_route_end.tcl \
+	6_finish=flow/snoop_filter/final_report.tcl,$(TOP_SLICE_GDS)
 
 # SLICE VIEWS
-# The top reads the placed slice's abstract, which the slice flow writes.
-$(TOP_VIEWS):
+# The top reads the slice's abstract, which the slice flow writes.
+$(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib):
 	$(MAKE) --no-print-directory slice-abstract
 
 # STAGES
-# Each stage runs again when its own inputs change, from the database of the stage before.
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SOURCES) $(TOP_VIEWS) flow/snoop_filter/config.mk \
-		constraints/snoop_filter/flow.sdc constraints/snoop_filter/func.sdc
-	$(TOP_FLOW) clean_synth
+top-synth: $(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib)
+	tclsh flow/common/stage_sums.tcl $(TOP_BUILD) asap7 snoop_filter $(TOP_STAGE_INPUTS)
 	$(TOP_FLOW) synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_HOOKS)
-	$(TOP_FLOW) do-floorplan
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix flow/snoop_filter/,scan_stitch.tcl place_repair.tcl)
-	$(TOP_FLOW) do-place
+top-place: top-floorplan
+	$(TOP_FLOW) place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
-		$(addprefix flow/snoop_filter/,pre_clock_tree.tcl post_clock_tree.tcl) \
-		flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/snoop_filter/flow.sdc
-	$(TOP_FLOW) do-cts
+top-cts: top-place
+	$(TOP_FLOW) cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(addprefix flow/snoop_filter/,global_route.tcl global_route_end.tcl)
-	$(TOP_FLOW) do-grt
+top-grt: top-cts
+	$(TOP_FLOW) grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+top-route: top-grt
+	$(TOP_FLOW) route
 
 # The slice's GDS is merged into the top's. A missing one stops the merge.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/snoop_filter/final_report.tcl $(TOP_SLICE_GDS)
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) do-gds
-
-top-synth: $(TOP_RESULTS)/1_synth.odb
-
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-
-top-place: $(TOP_RESULTS)/3_place.odb
-
-top-cts: $(TOP_RESULTS)/4_cts.odb
-
-top-grt: $(TOP_RESULTS)/5_1_grt.odb
-
-top-route: $(TOP_RESULTS)/5_route.odb
-
-top-finish: $(TOP_RESULTS)/6_final.gds
+top-finish: top-route
+	$(TOP_FLOW) finish
 
 # ABSTRACT
 # The LEF leaves the M7 reservation open. Each corner's timing view is written in a session of
 # its own, since with both corners loaded the fast view takes the slow clock-to-output.
-top-abstract: $(TOP_RESULTS)/6_final.gds flow/snoop_filter/write_abstract.tcl
+top-abstract: top-finish
 	mkdir -p $(TOP_BUILD)/abstract
 	for corner in slow typical fast; do \
 		$(TOP_FLOW) run RUN_SCRIPT=flow/snoop_filter/write_abstract.tcl CORNERS=$$corner \
@@ -100,6 +94,11 @@ top-handoff: top-abstract
 top-timing: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/snoop_filter/report_timing.tcl CORNERS=slow \
 		TIMING_STAGE=3_place TIMING_SDC=constraints/snoop_filter/func.sdc RUN_LOG_NAME_STEM=timing_3_place
+
+# The sign-off configuration's power sources, written again for comparison with the committed ones.
+top-bumps: top-floorplan
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_splash scripts/bump_sources.tcl \
+		| sed -n '/^# Written/,$$p' > $(TOP_BUILD)/bump_sources.toml
 
 top-early: top-synth
 	signoff run signoff/snoop_filter.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_BUILD)/early -j 4

@@ -128,8 +128,8 @@ set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 
 # WEST EDGE
 # Snoop ports 0 to 3 from south to north, each with its input and output side together. The
-# names alternate between M4 and M6 at every other track, centred on the spine: the M4 pins stay
-# within it and the M6 pins reach about 2 um beyond it on either side.
+# names alternate between M4 and M6 at every other track, centred on the spine, which holds
+# all of them.
 set west {}
 for {set port 0} {$port < 4} {incr port} {
   lappend west snp_in${port}_valid snp_in${port}_ready {*}[bus_bits snp_in${port}_data 96]
@@ -182,7 +182,7 @@ set south [list core_rst_n scan_en test_mode {*}[bus_bits scan_in 5] {*}[bus_bit
 lappend south apb_clk apb_rst_n apb_psel apb_penable apb_pwrite {*}[bus_bits apb_paddr 12]
 lappend south {*}[bus_bits apb_pwdata 32] {*}[bus_bits apb_prdata 32] apb_pready apb_pslverr
 lappend south upd_link_up
-place_edge $south M7 south [free_m7_tracks [expr {round(124.0 * $micron)}] $rev_b_east 2]
+place_edge $south M7 south [free_m7_tracks [expr {round(125.0 * $micron)}] $rev_b_east 2]
 
 close $::pin_order_record
 
