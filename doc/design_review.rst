@@ -123,8 +123,12 @@ carries each fix. A later change to the architecture is reviewed the same way an
        would compare against that set's row and could skip agent a for a line it never reported.
      - The flag is per table and follows the table's own grant: a table's hit counts only if that lookup
        read it, whatever the engine did with the cycle.
-     - Bench runs ``fill_storm`` and ``insert_flood`` (takes by inserts and invalidates under load).
-       A directed run of the exact case is not written yet.
+     - Bench runs ``fill_storm`` and ``insert_flood`` (takes by inserts and invalidates under load), and
+       the exact case in ``skip_cases``: 16 trials over every agent and slice, in which an agent's
+       insert or invalidate takes a table while a lookup for a line of the same tag in another set,
+       which the agent never reported, comes 3 cycles before to 3 cycles after the predicted
+       collision, or in every cycle. On a copy of the table RTL whose forced no-hit is raised only when
+       an invalidate takes the memory, the phase finds two false skips that the other runs miss.
    * - R12
      - major
      - Second review, of R10. With the wait count cleared by every take, a table saturated with lookups
@@ -132,7 +136,13 @@ carries each fix. A later change to the architecture is reviewed the same way an
        read-modify-writes a cycle and gets about 0.22. The credit loop then passes 24 cycles.
      - The wait count is cleared only by the invalidate's write, so once an invalidate has waited two
        lookups its table keeps the SRAM until that invalidate is written.
-     - Not yet covered by a bench run with all of one agent's fills in one slice.
+     - ``make bench-busy-slice``, the ``fill_storm`` run with its busy-slice phase: one agent's fills all
+       go to a slice that three ports keep looking up in every cycle. It fails on the frozen RTL, at
+       0.20 fills a cycle with a credit loop of 29 cycles against the 24 that 0.25 needs. The write
+       clears the count, so the next queued invalidate waits its two lookups afresh, and each takes
+       5 cycles. A copy of the RTL that keeps the count while another invalidate is queued passes at
+       0.25 fills a cycle and an 11-cycle loop. The fix is open, since it changes the frozen slice, and
+       the phase stays out of the sign-off runs until then.
    * - R13
      - critical
      - Found by the message and pipeline models and confirmed by the second review. A sweep report sent by

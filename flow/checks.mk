@@ -82,3 +82,23 @@ check-clock-tree:
 check-ir-sum:
 	CHECK_SLICE_REPORT=$(CHECK_SLICE_SIGNOFF) CHECK_TOP_REPORT=$(CHECK_TOP_SIGNOFF) \
 		tclsh scripts/check_ir_sum.tcl
+
+# BUSY-SLICE FILLS
+# The bench's fill_storm run with its busy-slice phase, which the sign-off runs leave out: one
+# agent's fills all go to a slice that looks up in every cycle (review row R12). It fails on the
+# frozen RTL, so it stays out of `make check-own` and the continuous integration. The clock gate
+# takes the kit's RVT model, renamed as for the four-state check.
+.PHONY: bench-busy-slice
+bench-busy-slice:
+	mkdir -p $(CHECKS_WORK)/busy_slice
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		> $(CHECKS_WORK)/busy_slice/asap7_seq_lvt.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+		--top-module snoop_filter_tb -Mdir $(CHECKS_WORK)/busy_slice/obj \
+		rtl/sf_pkg.sv $(wildcard rtl/sf_[!p]*.sv) $(wildcard rtl/s[!f]*.sv) $(wildcard rtl/[!s]*.sv) \
+		macros/*.sv $(CHECKS_WORK)/busy_slice/asap7_seq_lvt.v model/sf_reference.sv tb/snoop_filter_tb.sv \
+		>$(CHECKS_WORK)/busy_slice/build.log
+	timeout 300 $(CHECKS_WORK)/busy_slice/obj/Vsnoop_filter_tb +test=fill_storm +busy_slice +period_ns=0.889 \
+		| tee $(CHECKS_WORK)/busy_slice/run.log | grep -E "busy slice|FIGURE busy|ERROR|BENCH"
+	tail -n 1 $(CHECKS_WORK)/busy_slice/run.log | grep -qx "BENCH PASS"

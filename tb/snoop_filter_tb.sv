@@ -27,6 +27,7 @@ module snoop_filter_tb;
   localparam int HOT_LINES = 64;
   localparam int UPDATE_PERIOD = 4;
   localparam int WORKLOAD_WINDOW = 10000;
+  localparam int BUSY_SLICE_WINDOW = 2000;
   localparam int MAX_ERRORS = 20;
   localparam int LINK_GUARD = 32;             // UPD_LINK_GUARD_CYCLES
   localparam int RESET_RELEASE_MOST = 8;      // pin release to upd_link_up rise, guard aside
@@ -183,6 +184,7 @@ module snoop_filter_tb;
   int unsigned snoop_serial [NUM_PORTS];
   int snoop_pattern;
   int snoop_slice;
+  logic [NUM_PORTS-1:0] snoop_ports;
   int snoop_hot_percent;
   int snoop_hot_count;
   longint snoops_in_total;
@@ -252,6 +254,13 @@ module snoop_filter_tb;
   int backlog_max [NUM_AGENTS];
   bit update_load_seen;
   bit first_sweep_seen;
+
+  // Fill credit loop of one agent
+  int loop_agent;
+  longint loop_transfers [$];
+  longint loop_sum;
+  int loop_count;
+  int loop_max;
 
   // APB master
   apb_request apb_requests [$];
@@ -443,6 +452,7 @@ module snoop_filter_tb;
     core_release_cycle = 0;
     snoop_pattern = SNOOPS_OFF;
     snoop_slice = 0;
+    snoop_ports = '1;
     snoop_hot_percent = 50;
     snoop_hot_count = HOT_LINES;
     snoops_in_total = 0;
@@ -474,6 +484,10 @@ module snoop_filter_tb;
     backlog_watch = 0;
     update_load_seen = 0;
     first_sweep_seen = 0;
+    loop_agent = -1;
+    loop_sum = 0;
+    loop_count = 0;
+    loop_max = 0;
     apb_next_tag = 0;
     apb_waits = 0;
     apb_reset_edges = 0;
@@ -512,7 +526,7 @@ module snoop_filter_tb;
           end
         end
         SNOOPS_ONE_SLICE, SNOOPS_ALL_SLICES, SNOOPS_RANDOM_SLICES: begin
-          wanted = !snoop_busy[port] && snoop_queue[port].size() == 0;
+          wanted = snoop_ports[port] && !snoop_busy[port] && snoop_queue[port].size() == 0;
           if (wanted) begin
             if (snoop_pattern == SNOOPS_ONE_SLICE) begin
               slice = snoop_slice;
@@ -622,6 +636,7 @@ module snoop_filter_tb;
       watch_snoop_inputs();
       watch_snoop_outputs();
       watch_updates();
+      watch_credit_loop();
       watch_link();
       watch_core_reset();
     end
@@ -757,6 +772,26 @@ module snoop_filter_tb;
       if (backlog_watch && update_queue[agent].size() > backlog_max[agent]) begin
         backlog_max[agent] = update_queue[agent].size();
       end
+    end
+  endfunction
+
+  // While all fills of the watched agent go to one table, its credits return in the order of
+  // its fills.
+  function automatic void watch_credit_loop();
+    if (loop_agent < 0) begin
+      return;
+    end
+    if (upd_credit[loop_agent] === 1'b1 && loop_transfers.size() != 0) begin
+      int loop;
+      loop = int'(cycle - loop_transfers.pop_front());
+      loop_sum += loop;
+      loop_count++;
+      if (loop > loop_max) begin
+        loop_max = loop;
+      end
+    end
+    if (upd_valid[loop_agent] && upd_link_up === 1'b1) begin
+      loop_transfers.push_back(cycle);
     end
   endfunction
 
@@ -2360,6 +2395,10 @@ module snoop_filter_tb;
       logic [7:0] target;
       longint start;
       longint updates_start;
+      real rate;
+      real busy_rate;
+      int loop;
+      int busy_loop;
       start_up();
       apb_write_ok(EPOCH_INTERVAL_OFFSET, EPOCH_INTERVAL_MASK);
       wait_first_sweep();
@@ -2409,6 +2448,81 @@ module snoop_filter_tb;
       update_fill_percent = 50;
       wait_cycles(600);
       settle("fill storm");
+
+      // Fills of one agent into a slice with a lookup in every cycle. The frozen RTL gives 0.20 fills
+      // a cycle here against the 0.25 needed (review row R12), so this phase runs only with
+      // +busy_slice (make bench-busy-slice), outside the sign-off runs, as a listed miss.
+      if ($test$plusargs("busy_slice")) begin
+        fills_into_busy_slice(4, 2, busy_rate, busy_loop);
+        fills_into_busy_slice(1, 0, rate, loop);
+        if (rate < busy_rate) begin
+          busy_rate = rate;
+        end
+        if (loop > busy_loop) begin
+          busy_loop = loop;
+        end
+        $display("FIGURE busy_slice_fills_per_cycle %.2f", busy_rate);
+        $display("FIGURE busy_slice_fill_loop_max_cycles %0d", busy_loop);
+      end
+    endtask
+
+    // Three ports offer snoops to one slice, so it looks up in every cycle and each invalidate
+    // takes its table's memory once two lookups have gone by. The agent sends one fill every four
+    // cycles on UPD_CREDITS credits, so its credit loop must average under 4 x UPD_CREDITS cycles
+    // and it must never fall more than UPD_CREDITS fills behind.
+    task automatic fills_into_busy_slice(input int agent, input int slice, output real rate, output int loop_most);
+      longint start;
+      longint sent_start;
+      real loop_mean;
+      string what;
+      what = $sformatf("fills of agent %0d into slice %0d under a lookup in every cycle", agent, slice);
+      snoop_slice = slice;
+      snoop_ports = 4'b0111;
+      snoop_hot_percent = 50;
+      snoop_hot_count = HOT_LINES;
+      snoop_pattern = SNOOPS_ONE_SLICE;
+      update_agents = 8'b1 << agent;
+      fill_only_agents = 8'b1 << agent;
+      update_line_mode = LINES_IN_SLICE;
+      update_slice = slice;
+      wait_cycles(50);
+      loop_transfers.delete();
+      loop_agent = agent;
+      update_pattern = UPDATES_WORKLOAD;
+      wait_cycles(200);
+
+      start = cycle;
+      sent_start = updates_sent[agent];
+      loop_sum = 0;
+      loop_count = 0;
+      loop_max = 0;
+      backlog_max[agent] = 0;
+      backlog_watch = 1;
+      wait_cycles(BUSY_SLICE_WINDOW);
+      backlog_watch = 0;
+      rate = real'(updates_sent[agent] - sent_start) / real'(cycle - start);
+      loop_mean = loop_count == 0 ? 0.0 : real'(loop_sum) / real'(loop_count);
+      loop_most = loop_max;
+      $display("%s: %.3f fills a cycle, credit loop %.1f cycles on average and %0d at most, at most %0d fills behind",
+               what, rate, loop_mean, loop_max, backlog_max[agent]);
+      if (loop_count == 0 || loop_mean >= real'(UPDATE_PERIOD * UPD_CREDITS)) begin
+        fail($sformatf("%s: the credit loop averages %.1f cycles over %0d fills, not under %0d", what, loop_mean, loop_count,
+                       UPDATE_PERIOD * UPD_CREDITS));
+      end
+      if (backlog_max[agent] > UPD_CREDITS) begin
+        fail($sformatf("%s: the agent fell %0d fills behind its schedule of one every %0d cycles (%.3f a cycle sent)", what,
+                       backlog_max[agent], UPDATE_PERIOD, rate));
+      end
+
+      update_pattern = UPDATES_OFF;
+      snoop_pattern = SNOOPS_OFF;
+      update_queue[agent].delete();
+      settle(what);
+      loop_agent = -1;
+      snoop_ports = '1;
+      update_agents = '1;
+      fill_only_agents = '0;
+      update_line_mode = LINES_HOT;
     endtask
 
     // TEST: EPOCHS WITH A STARVED SCRUBBER
@@ -2973,9 +3087,97 @@ module snoop_filter_tb;
       end
     endtask
 
+    // A lookup in a cycle whose memory its table's engine has taken. Agent a holds a clean-miss for
+    // a line of tag T in set Y, and one port launches a lookup into the slice in every cycle while
+    // the agent's update for set Y arrives, so the engine waits out two lookups and then takes the
+    // memory to read set Y. A lookup for a line of tag T in another set, in that cycle, would find
+    // the agent's way there unless its hit is suppressed, and the agent never reported that line.
+    // An update enters its queue, and a lookup reaches the memory grant, in cycle 3 of its own count,
+    // so an invalidate's read should meet the lookup launched about two cycles after it, and the
+    // read of an insert with a fill behind it one cycle later. The probe is placed at that distance
+    // with an offset, or every lookup of the stream is a probe.
+    task automatic lookup_during_take(input int trial, input bit insert, input int offset, input bit every_probe);
+      localparam int STREAM = 24;
+      localparam int UPDATE_AT = 4;
+      int agent;
+      int slice;
+      int port;
+      int requester;
+      int probe_at;
+      logic [33:0] tag_line;
+      logic [7:0] set_y;
+      logic [33:0] held;
+      longint update_cycle;
+      longint probe_cycle;
+      string what;
+      agent = trial % NUM_AGENTS;
+      slice = (trial / 2) % NUM_SLICES;
+      port = trial % NUM_PORTS;
+      requester = (agent + 1 + trial % 3) % NUM_AGENTS;
+      probe_at = UPDATE_AT + (insert ? 3 : 2) + offset;
+      tag_line = random_line();
+      set_y = 8'($urandom);
+      held = line_in_set(tag_line, 2'(slice), set_y);
+      what = $sformatf("lookup during a take by %s, trial %0d (agent %0d, slice %0d, %s)", insert ? "an insert" : "an invalidate",
+                       trial, agent, slice, every_probe ? "every lookup a probe" : $sformatf("probe offset %0d", offset));
+
+      // Agent's way in set Y
+      send_update(agent, held, 0);
+      wait_cycles(SETTLE_CYCLES + 4);
+      expect_target(port, held, requester, ~(8'b1 << requester) & ~(8'b1 << agent), what);
+      while (credits[agent] != UPD_CREDITS || snoop_busy[port] || snoop_queue[port].size() != 0) begin
+        step();
+      end
+
+      // Lookup stream with the update
+      update_cycle = -1;
+      probe_cycle = -1;
+      for (int index = 0; index < STREAM; index++) begin
+        logic [33:0] line;
+        if (every_probe || index == probe_at) begin
+          line = line_in_set(tag_line, 2'(slice), set_y + 8'(1 + index));
+        end else begin
+          line = random_line_in_slice(slice);
+          line[33] = !tag_line[33];
+          line = line_in_slice(line, 2'(slice));
+        end
+        snoop_queue[port].push_back(new_snoop(port, line, requester));
+        if (index == UPDATE_AT) begin
+          update_request entry;
+          entry.line = line_in_set(random_line(), 2'(slice), set_y);
+          entry.line[33] = !tag_line[33];
+          entry.line = line_in_set(entry.line, 2'(slice), set_y);
+          entry.fill = !insert;
+          update_queue[agent].push_back(entry);
+          if (insert) begin
+            entry.line = line_in_set(entry.line, 2'(slice), set_y + 8'd128);
+            entry.fill = 1;
+            update_queue[agent].push_back(entry);
+          end
+        end
+        step();
+        if (last_in_cycle[port] != cycle) begin
+          fail($sformatf("%s: lookup %0d of the stream did not transfer in its cycle", what, index));
+        end
+        if (index == UPDATE_AT && last_update_cycle[agent] == cycle) begin
+          update_cycle = cycle;
+        end
+        if (index == probe_at) begin
+          probe_cycle = cycle;
+        end
+      end
+      drain(200, what);
+      wait_credits(200, what);
+      if (update_cycle < 0 || (!every_probe && probe_cycle - update_cycle != probe_at - UPDATE_AT)) begin
+        fail($sformatf("%s: the update transferred in cycle %0d and the probe in cycle %0d, not %0d cycles apart", what, update_cycle,
+                       probe_cycle, probe_at - UPDATE_AT));
+      end
+    endtask
+
     task automatic run_skip_cases();
       logic [7:0] target;
       logic [33:0] lines [NUM_SLICES];
+      int trial;
       start_up();
       exact_targets = 1;
       apb_write_ok(EPOCH_INTERVAL_OFFSET, EPOCH_INTERVAL_MASK);
@@ -3039,6 +3241,18 @@ module snoop_filter_tb;
 
       // Inserts written behind a lookup
       inserts_behind_lookups("inserts written in the cycle after a lookup");
+
+      // Lookups in the cycles that an insert or an invalidate takes from them
+      trial = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = -3; offset <= 3; offset++) begin
+          lookup_during_take(trial, kind == 1, offset, 0);
+          trial++;
+        end
+        lookup_during_take(trial, kind == 1, 0, 1);
+        trial++;
+      end
+      $display("lookups during takes: %0d trials by inserts and invalidates, probe offsets -3 to 3 and one stream of probes each", trial);
 
       apb_expect(DROP_COUNT_OFFSET, 32'h0, "DROP_COUNT under light load");
       exact_targets = 0;
