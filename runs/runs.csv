@@ -26,3 +26,6 @@ top_grt_probe_2,2026-12-23,18a08f1,snoop_filter,global route (unrepaired; five r
 top_place_4,2026-12-23,231b807,snoop_filter,global placement,48,45426,-0.1,-0.1,11.7,,,,,top_placement.rst
 top_cts_2,2026-12-23,231b807,snoop_filter,clock tree,48,45426,0.3,0,10.0,,,8712,,top_clock_tree.rst
 top_grt_2,2026-12-23,cd7977d,snoop_filter,global route (stopped at session end; overflow 2791 at round 1 iteration 10),48,45426,,,,2791,,,,top_route.rst
+top_place_5,2026-12-23,7e06756,snoop_filter,global placement,48,45426,0,0,,,,,,top_route.rst
+top_cts_3,2026-12-23,7e06756,snoop_filter,clock tree,48,45426,0.6,0,10.0,,,,,top_route.rst
+top_grt_3,2026-12-23,7e06756,snoop_filter,global route,48,45426,-121.1,,10.0,0,,,,top_route.rst

@@ -182,3 +182,33 @@ through the SRAMs keeps 20 um of M2, M4 and M6 and 28 um of M6 alone, about 20 x
 tracks without M2, against 1,150 crossing nets there, and the west end's logic fills its 48 um at the
 placement density of 0.65. The spine is therefore 64 um high from here on, which gives such a cut about
 1,470 tracks and the west end a third more height (see the specification, section "Floorplan").
+
+top_grt_3: the 64 um spine
+--------------------------
+
+top_place_5, top_cts_3 and top_grt_3 built the top of commit 7e06756 on the 64 um spine, with the
+SRAM pair still at x = 200 um, the M8 straps over the partitions and the slice views of slice_route_2,
+at 8 threads. Placement and the tree met setup (+0.6 ps after repair, 5,165 hold buffers). Global
+routing took 20 minutes and ended clean::
+
+    M4              715208        215596           30.14%             0 /  0 /  0
+    M6              647855        165147           25.49%             0 /  0 /  0
+    M7              813856         42259            5.19%             0 /  0 /  0
+    Total          4549875        935016           20.55%             0 /  0 /  0
+
+In its fifth round the horizontal overflow of top_grt_2 was gone, and 1,400 of vertical overflow was
+left, all of it update wires that the router had put under the M9 straps over the partitions; the
+later rounds moved them. Setup after the repair at global routing read -121.1 ps on 9 endpoints, all
+``u_update_routing.port_line`` registers of the ports whose pins are centred at x = 228 um (``upd3``
+north and ``upd5`` south)::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    VIOL   -121.1 u_update_routing.port_line[102]$_DFF_P_/D <- upd3_data[0]
+    VIOL   -104.5 u_update_routing.port_line[185]$_DFF_P_/D <- upd5_data[15]
+
+The registers stand under their pins, but the SRAM pair and its halo fill x = 198 to 235 um of the
+spine's middle, so the 84 wires of those two ports land in the bands beside the SRAMs, which also
+carry the spine's east-west traffic. The router sent some of them round: ``upd5_data[15]`` runs 66 um
+east along the die's south margin and back inside the partition's edge, 51.6 fF on the port's driver
+(218 ps and a 582 ps slew). The next floorplan puts the SRAM pair at x = 178 um, between the pin
+groups centred at 164 and 228 um. Detailed routing of top_grt_3 was started at 6 threads as a fallback.

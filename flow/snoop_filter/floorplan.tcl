@@ -53,9 +53,11 @@ set spine_bottom [expr {[lindex $row_y 0] + $slice_height}]
 set spine_top [lindex $row_y 1]
 
 # TRACKER SRAMS
-# The two SRAMs stand side by side, centred in the spine's height, 200 um from the die's west edge,
-# where fewer nets cross the spine than at its west end, and 37 um inside the Rev B east edge. They
-# block M1 to M4, so over them M6 alone carries the spine's east-west wires. The west one is mirrored
+# The two SRAMs stand side by side, centred in the spine's height, 178 um from the die's west edge,
+# where fewer nets cross the spine than at its west end. The pair and its halo fill the 44 um
+# between the north and south update pin groups centred at 164 and 228 um, so those ports' registers
+# stand under their pins (run top_grt_3). They block M1 to M4, so over them M6 alone carries the
+# spine's east-west wires. The west one is mirrored
 # (MY), so both pin edges (the master's left edge) face the 16 um channel between them, where the
 # tracker's SRAM registers go. The bottoms are on the M4 pitch, so the SRAM pins meet the top's M4 tracks.
 set trackers {}
@@ -72,7 +74,7 @@ set trackers [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 set sram_master [[lindex $trackers 0] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
-set sram_west [expr {round(200.0 * $micron)}]
+set sram_west [expr {round(178.0 * $micron)}]
 set sram_channel [expr {round(16.0 * $micron)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
 if {$spine_top - $spine_bottom < $sram_height + 2 * $halo_y} {

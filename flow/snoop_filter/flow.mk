@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/snoop_filter
 TOP_SLICE_ABSTRACT ?= build/filter_slice/abstract
 TOP_SLICE_GDS ?= build/filter_slice/results/asap7/filter_slice/base/6_final.gds
-TOP_CORES ?= 4
+TOP_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
 
 # ORFS runs one job at a time (its floorplan rules race under -j) from the project root, so that the flow SDC finds the mode SDCs by relative path.
@@ -59,12 +60,14 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_FLOW) grt
 
+# Detailed routing takes most of the top's time, so it gets more threads. Results repeat only
+# at the same thread counts.
 top-route: top-grt
-	$(TOP_FLOW) route
+	$(TOP_FLOW) route NUM_CORES=$(TOP_ROUTE_CORES)
 
 # The slice's GDS is merged into the top's. A missing one stops the merge.
 top-finish: top-route
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) finish NUM_CORES=$(TOP_ROUTE_CORES)
 
 # ABSTRACT
 # The LEF leaves the M7 reservation open. Each corner's timing view is written in a session of
