@@ -138,3 +138,15 @@ written for them.
 
 The top's runs in ``runs/top_route.rst`` used the views of slice_route_1. The pins and outline are the
 same, and the views of slice_route_2 are now in ``build/filter_slice/abstract``.
+
+signoff_slice_5
+---------------
+
+The bench gained the R11 collision phase in ``skip_cases`` (commit a83c329), so the slice's whole
+sign-off run was repeated on the same GDS and RTL, with 4 jobs. It gives the same figures as
+signoff_slice_4::
+
+    SIGNOFF PASS filter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The busy-slice phase (review row R12) is not among the sign-off runs; it fails on the frozen RTL
+(``make bench-busy-slice``).

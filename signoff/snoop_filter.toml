@@ -1,5 +1,7 @@
 include = "signoff/snoop_filter.limits.toml"
 design = "designs/snoop_filter.json"
+# The top holds four partitions' layouts, about 150,000 cells flat.
+patience = 4
 
 [vars]
 revision = "a"
