@@ -30,3 +30,6 @@ top_place_5,2026-12-23,7e06756,snoop_filter,global placement,48,45426,0,0,,,,,,t
 top_cts_3,2026-12-23,7e06756,snoop_filter,clock tree,48,45426,0.6,0,10.0,,,,,top_route.rst
 top_grt_3,2026-12-23,7e06756,snoop_filter,global route,48,45426,-121.1,,10.0,0,,,,top_route.rst
 signoff_slice_5,2026-12-23,a83c329,filter_slice,sign-off (SIGNOFF PASS; bench with the R11 phase),48,24363,17.6,0,6.5,0,0,5367,50.35,slice_route.rst
+top_place_6,2026-12-23,cfc152d,snoop_filter,global placement,48,45426,0,0,,,,,,top_route.rst
+top_cts_4,2026-12-23,cfc152d,snoop_filter,clock tree,48,45426,6.1,0,10.0,,,,,top_route.rst
+top_grt_4,2026-12-23,cfc152d,snoop_filter,global route,48,45426,-129.1,-898.8,10.0,0,,,,top_route.rst

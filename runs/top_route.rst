@@ -212,3 +212,63 @@ carry the spine's east-west traffic. The router sent some of them round: ``upd5_
 east along the die's south margin and back inside the partition's edge, 51.6 fF on the port's driver
 (218 ps and a 582 ps slew). The next floorplan puts the SRAM pair at x = 178 um, between the pin
 groups centred at 164 and 228 um. Detailed routing of top_grt_3 was started at 6 threads as a fallback.
+
+top_grt_4: the SRAM pair at x = 178 um, and the wires round the partitions
+-------------------------------------------------------------------------
+
+top_place_6, top_cts_4 and top_grt_4 built commit cfc152d, with the SRAM pair between the pin groups.
+The tree met setup (+6.1 ps, 4,806 hold buffers) and global routing ended clean, but setup after its
+repair read -129.1 ps on 12 endpoints, again ``u_update_routing.port_line`` registers of the groups at
+x = 228 um. Moving the SRAMs had not helped, so we read the guides of the update wires in all six
+groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pin
+     - guide length
+     - on M7
+   * - ``upd0_data[5]``
+     - north, x = 26.8 um
+     - 209 um
+     - 1 um
+   * - ``upd4_data[5]``
+     - south, x = 26.8 um
+     - 207 um
+     - 4 um
+   * - ``upd3_data[5]``
+     - north, x = 219.9 um
+     - 313 um
+     - 161 um
+
+Most update wires did not cross their partition on M7 at all. They ran along the die's margins and up
+the partitions' unobstructed edges (the slice's abstract leaves 1.08 um at its sides), on M3 and M5,
+which the router's two-dimensional pass sees as cheaper than the rows' M7 alone. For the groups near a
+margin that costs little. The groups at x = 228 um are 70 um from any margin, so those wires that were
+sent round missed setup. Over a partition the router also put wires under the M9 straps, where the
+stacks leave no M7 track (the vertical overflow of top_grt_2 and top_grt_3).
+
+``flow/snoop_filter/global_route.tcl`` now blocks M3 and M5 outside the spine and M7 under each strap
+over a partition while global routing runs, and ``global_route_end.tcl`` removes the blockages. A
+trial on top_cts_4's tree, one thread and no repair, then converged in five rounds with no overflow.
+The same nets' guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - guide length
+     - on M7
+   * - ``upd3_data[0]``
+     - 207 um
+     - 156 um
+   * - ``upd5_data[15]``
+     - 196 um
+     - 155 um
+   * - ``upd0_data[5]``
+     - 163 um
+     - 155 um
+
+No update register failed setup there. The worst path before repair was -48.7 ps, in the snoop egress
+(``head_seq`` to the skid registers), which the flow's repair after global routing handles.
