@@ -33,3 +33,4 @@ signoff_slice_5,2026-12-23,a83c329,filter_slice,sign-off (SIGNOFF PASS; bench wi
 top_place_6,2026-12-23,cfc152d,snoop_filter,global placement,48,45426,0,0,,,,,,top_route.rst
 top_cts_4,2026-12-23,cfc152d,snoop_filter,clock tree,48,45426,6.1,0,10.0,,,,,top_route.rst
 top_grt_4,2026-12-23,cfc152d,snoop_filter,global route,48,45426,-129.1,-898.8,10.0,0,,,,top_route.rst
+top_grt_5,2026-12-23,75e6fde,snoop_filter,global route,48,45426,1.2,0,10.0,0,,,,top_route.rst

@@ -272,3 +272,20 @@ The same nets' guides:
 
 No update register failed setup there. The worst path before repair was -48.7 ps, in the snoop egress
 (``head_seq`` to the skid registers), which the flow's repair after global routing handles.
+
+top_route_fallback: detailed routing of top_grt_3, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the update wires were studied, top_grt_3 (commit 7e06756, SRAM pair at x = 200 um) was routed
+in detail at 6 threads as a fallback. It was stopped 70 minutes in, at 70% of its first pass with
+14,924 markers, once global routing with the blockages had met setup (top_grt_5).
+
+top_grt_5
+---------
+
+top_grt_5 routed the tree of top_cts_4 (commit 75e6fde) with the blockages, in 20 minutes with 13 of
+pin access, and ended clean::
+
+    Total          3830702        950359           24.81%             0 /  0 /  0
+
+The repair after global routing met setup (+1.2 ps, from 88 failing endpoints) and hold.

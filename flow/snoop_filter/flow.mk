@@ -3,7 +3,7 @@ TOP_BUILD ?= build/snoop_filter
 TOP_SLICE_ABSTRACT ?= build/filter_slice/abstract
 TOP_SLICE_GDS ?= build/filter_slice/results/asap7/filter_slice/base/6_final.gds
 TOP_CORES ?= 8
-TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
 
 # ORFS runs one job at a time (its floorplan rules race under -j) from the project root, so that the flow SDC finds the mode SDCs by relative path.
