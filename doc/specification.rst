@@ -511,8 +511,8 @@ plan's height by 150.12 um. The core is then 137.8 x 147.96 um (20,390 um2), and
 Spine
 ~~~~~
 
-The ingress, the tracker with its two SRAMs (8.36 x 28 um each), the egress and the request
-arbiters stand at the west end under the snoop pins. The epoch controller, the APB bridge and the clock
+The ingress, the tracker, the egress and the request arbiters stand at the west end under the
+snoop pins, and the tracker's two SRAMs (8.36 x 28 um each) east of them (see below). The epoch controller, the APB bridge and the clock
 and reset roots are in the centre, and the update port registers under their pins. The west edge carries
 816 snoop pins, 98 for each input port (valid, ready, 96 data bits) and 106 for each output port (valid,
 ready, 96 data bits, 8 target bits), so 4 x 98 + 4 x 106 = 816, on M4 and M6 within the
@@ -527,8 +527,14 @@ strap column) offers about 890 horizontal tracks on a 48 um spine, against about
 at global placement. Global routing overflowed there, and in the snoop logic at the spine's west end
 (x = 60 to 100 um), which the placement density packs into the spine's height. On a 64 um spine the same
 cut offers about 1,280 tracks against about 860 crossing nets, and the west end about 1,640 against
-1,200. The SRAM pair stands at x = 200 um, centred in the spine's height, where fewer nets cross than at
-the west end.
+1,200. The SRAM pair stands at x = 178 um, centred in the spine's height, where fewer nets cross than at
+the west end, and it fills the 44 um between the north update pin groups centred at 164 and 228 um. The
+update port registers of those groups then stand under their pins.
+
+The update, clock, reset, scan and APB wires cross a partition row on M7, straight from their pins.
+While the top is routed globally, M3 and M5 are blocked outside the spine and M7 under the M9 straps
+over the partitions, since the router otherwise sent some of those wires round through the margins and
+the partitions' open edges (review row R20 and the top's routing record).
 
 Layers and power
 ~~~~~~~~~~~~~~~~

@@ -118,11 +118,14 @@ installed with the flow; no kit file is copied into the repository.
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/` |
 | `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier |
 | `make check-own`, `make scan-shift`, `make flat-timing` | the project's own checks of what the sign-off command does not measure |
+| `make bench-busy-slice` | the bench's busy-slice fill phase (review row R12), a listed miss that fails on the frozen RTL |
+| `make top-bumps` | the top's bump feed points written again from its floorplan, to compare with `signoff/snoop_filter.toml` |
 | `make model` | the Murphi protocol models, about 16 minutes |
 
-`build/` may be a link to a cache folder. Each slice stage keeps its results while the content of its
-inputs, and of every earlier stage's, is unchanged (`flow/common/stage_sums.tcl`); the top's stages are
-still rebuilt by file date.
+`build/` may be a link to a cache folder. Each stage of either level keeps its results while the content
+of its inputs, and of every earlier stage's, is unchanged (`flow/common/stage_sums.tcl`). Results repeat
+only at the same thread counts: the slice runs at 8, the top at 8 (`TOP_CORES`) and its detailed routing
+and finish at 12 (`TOP_ROUTE_CORES`).
 
 ## Layout of the repository
 
