@@ -36,7 +36,7 @@ TOP_STAGE_INPUTS = \
 	4_cts=$(subst $(eval) ,$(comma),$(addprefix flow/snoop_filter/,pre_clock_tree.tcl post_clock_tree.tcl) \
 		flow/common/pre_cts.tcl flow/common/post_cts.tcl) \
 	5_route=flow/snoop_filter/global_route.tcl,flow/snoop_filter/global_route_end.tcl \
-	6_finish=flow/snoop_filter/final_report.tcl,$(TOP_SLICE_GDS)
+	6_finish=flow/snoop_filter/final_report.tcl$(if $(wildcard $(TOP_SLICE_GDS)),$(comma)$(TOP_SLICE_GDS))
 
 # SLICE VIEWS
 # The top reads the slice's abstract, which the slice flow writes.
