@@ -15,84 +15,89 @@ M5 and M6 power straps.
 ## Status
 
 This is the first full pass (Rev A). The slice is routed to GDS and signed off: its whole run gives
-SIGNOFF PASS (signoff_slice_4). The top is built through its clock tree with the routed slice's views.
-Its global routing overflowed beside a tracker SRAM and was stopped, so the top has no routed database,
-GDS or sign-off run yet, and the block as a whole is not signed off. The RTL is frozen at commit bb1376c
-(see below). Figures come from the runs named in the table (see `runs/`): the
-slice's layout and sign-off from commit 39dff58's flow on the slice RTL of commit e862120, the bench and
-the top from commit bb1376c.
+SIGNOFF PASS (signoff_slice_5). The top is placed, its clock tree built and its global routing clean,
+with setup and hold met after repair (top_grt_5), on a floorplan whose spine is 64 um high, 16 um more
+than planned (review row R20). Its detailed routing is running; the top has no routed database, GDS or
+sign-off run yet, so the block as a whole is not signed off. The RTL is frozen at commit bb1376c (see
+below). Figures come from the runs named in the table (see `runs/`): the slice's layout from commit
+39dff58's flow on the slice RTL of commit e862120, its last sign-off run (signoff_slice_5) from commit
+a83c329, and the top from commit 75e6fde.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained snoops per cycle | >= 3.00 | 3.00 | bench `workload`, signoff_slice_4 |
-| sustained updates per cycle | >= 2.00 | 2.00 | bench `workload`, signoff_slice_4 |
-| idle latency, snoop in to snoop out | <= 8 cycles | 8 | bench `idle` |
-| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +17.6 ps | signoff_slice_4 |
-| slice hold at FF, routed and extracted | slack >= 0 | +6.5 ps | signoff_slice_4 |
+| sustained snoops per cycle | >= 3.00 | 3.00 | bench `workload`, signoff_slice_5 |
+| sustained updates per cycle | >= 2.00 | 2.00 | bench `workload`, signoff_slice_5 |
+| idle latency, snoop in to snoop out | <= 8 cycles | 8 | bench `idle`, signoff_slice_5 |
+| one agent's fills into a slice that looks up every cycle (review row R12) | 0.25 a cycle, credit loop under 24 cycles | 0.20 a cycle, 29 cycles (fails) | `make bench-busy-slice` |
+| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +17.6 ps | signoff_slice_5 |
+| slice hold at FF, routed and extracted | slack >= 0 | +6.5 ps | signoff_slice_5 |
 | slice starting utilization (after scan swap and taps) | <= 51% | 50.35% | slice_place_2 |
-| slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows; SRAMs as black boxes) | signoff_slice_4 |
-| slice static IR drop, 2.0 mW per table SRAM | <= 0.6% (the slice's share of 2%) | 0.57% (4.0 mV) | signoff_slice_4 |
+| slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows; SRAMs as black boxes) | signoff_slice_5 |
+| slice static IR drop, 2.0 mW per table SRAM | <= 0.6% (the slice's share of 2%) | 0.57% (4.0 mV) | signoff_slice_5 |
 | slice clock skew and insertion delay at SS | | 41 ps and 235 ps; port registers within 21 ps of the mean | signoff_slice_4 |
 | SLVT share of cells | <= 35% | slice 22.7% after the tree (estimate before routing) | own check on slice_cts_2 |
-| slice cells (sheet estimate) | about 24,000 | 24,363 | signoff_slice_4 |
-| top own cells (sheet estimate) | about 17,000 | 45,426 | top_place_3 synthesis |
-| top setup at SS after its clock tree, placement parasitics | slack >= 0 | -7.4 ps, 2 endpoints | top_cts_1 |
-| top global routing | no overflow | 847 overflow, stopped | top_grt_1 |
-| mutants caught (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | signoff_slice_4 |
-| RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_4, CI |
+| slice cells (sheet estimate) | about 24,000 | 24,363 | signoff_slice_5 |
+| top own cells (sheet estimate) | about 17,000 | 45,426 after synthesis, about 56,000 with scan, tree and repair buffers | top_place_6, top_grt_5 |
+| top global routing | no overflow | none | top_grt_5 |
+| top setup and hold at SS and FF after global routing, estimated parasitics | slack >= 0 | +1.2 ps setup, hold met with a 10 ps margin | top_grt_5 |
+| partition registers against the top's at SS and FF | | -11 to +5 ps at SS, +28 to +64 ps at FF | top_cts_4 |
+| mutants caught (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | signoff_slice_5 |
+| RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_5, CI |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top timing, IR drop, DRC and LVS | | not measured | the top is not routed to GDS yet |
+| top timing after routing, IR drop, DRC and LVS | | not measured | the top is not routed to GDS yet |
 
 ### Closed
 
 - Specification, interface, integration notes and the review table, with the second review's cases
-  (rows R15 to R19) settled in the RTL and the bench (doc/).
+  (rows R15 to R19) and the review of the taller spine (row R20) (doc/).
 - Protocol models of the messages and of the slice pipeline (`make model`, outside CI).
-- RTL of both levels and the self-checking bench: all twelve runs pass at both levels.
+- RTL of both levels and the self-checking bench: all twelve sign-off runs pass at both levels. The
+  `skip_cases` run now holds the exact collision of review row R11, which a table RTL with the earlier
+  no-hit rule fails.
 - The slice from RTL to GDS and signed off: scan swap and four stitched chains, a clock tree with the
   SRAMs hung on the register tree, routing on M1 to M6 with power on M6, fill and GDS. Its whole sign-off
-  run gives SIGNOFF PASS (signoff_slice_4, `runs/slice_route.rst`). The first routing, with the two SRAMs
-  of each column abutted, left four M4 spacing markers; the floorplan now keeps them 1.056 um apart.
+  run gives SIGNOFF PASS (signoff_slice_4, repeated as signoff_slice_5 on the bench with the R11 phase,
+  `runs/slice_route.rst`).
+- The top through global routing (`runs/top_route.rst`): scan swap and five chains, a clock tree balanced
+  against the slices' own, no overflow and timing met after repair. The spine grew from 48 to 64 um after
+  two global routings overflowed beside the tracker SRAMs and in the west end's logic. The SRAMs now stand
+  between the update pin groups, and during global routing the update wires are held to M7 over the
+  partitions, which the router otherwise sent round through the margins (up to 129 ps late). M8 straps
+  now join the M9 straps over the partitions, and the top's sign-off configuration feeds the grid from
+  the assumed bumps.
 - The project's own checks (`make check-own`, `make scan-shift`, `make flat-timing`): the four-state reset
   simulation, channel widths, SLVT share, the M7 reservation in the layout and in the delivered abstract,
   skew and insertion delay, the sum of both levels' IR drop, cell counts against the sheet, the scan shift
   through every chain at both levels and flat timing across the hierarchy. Each was seen failing on a bad
   input. Those that need the routed top have not run on it.
 
-CI (`make test`) took 14 minutes in a fresh clone with an empty HOME before this landing, with both
-levels' function checks beside the slice's flow.
+CI (`make test`) took 14 minutes in a fresh clone with an empty HOME at an earlier landing; the top's
+early run on its synthesized netlist passed in a fresh clone after the top's stages were put on content
+sums.
 
 ### Open
 
-- The top is not routed. Its global routing (top_grt_1) overflowed in a band beside the lower tracker
-  SRAM, which fills 28 um of the spine's 48 um at the west end, and did not converge. Probes on the
-  earlier netlist found two causes: the router closed M7 over the partitions (now kept open during global
-  routing), and about 1,300 nets cross the spine where the SRAMs stood. The floorplan now places the SRAM
-  pair at x = 200 um, where fewer nets cross. On that floorplan the top was placed (top_place_4, worst
-  setup -0.1 ps) and its clock tree built and repaired (top_cts_2, setup +0.3 ps, hold met with 8,439
-  buffers, slices within 17 ps of the top's registers at SS and 48 ps at FF); it is not routed yet
-  (`runs/top_route.rst`, `runs/top_clock_tree.rst`). Until then the
-  top's sign-off checks after placement, its hand-off views, flat timing, the M7 check on the delivered
-  abstract and the sum of the IR drops are open (`signoff/pending`).
-- The top's clock tree puts the partitions' registers within 25 ps of the top's at SS, but 58 ps late
-  for the upper two at FF, since the taps are chosen at SS.
+- The top's detailed routing, GDS, whole sign-off run, hand-off views, flat timing, the scan shift on the
+  routed top, the M7 check on its delivered abstract and the sum of the IR drops (`signoff/pending`).
+- Review row R12: one agent whose fills all go to a slice that looks up in every cycle gets 0.20 fills a
+  cycle, not the 0.25 it needs, since each invalidate waits its two lookups afresh after the previous
+  write. A slice RTL that keeps the wait count while another invalidate is queued passed the phase in a
+  trial copy. The fix changes the frozen slice and needs it rebuilt, so the phase stays outside the
+  sign-off runs (`make bench-busy-slice`) as a listed miss.
+- The top's clock tree puts the partitions' registers within 11 ps of the top's at SS, but up to 64 ps
+  late at FF, since the taps are chosen at SS.
 - The slice's clock skew read 78 ps at SS on the tree's placement estimate, against the 60 ps that our
   own clock check allows: the gated queue entries are clocked latest. Sign-off reads 41 ps on the routed
   slice, and its clock checks pass.
 - Eight slice mutants survive (the bars are met); the run record gives the reading of each, and no test
   was written for them.
-- The top's runs used the views of the first slice routing; the second one's views replace them.
-- The partition is 140 x 150.12 um and the block 296 x 356.24 um, not the planned 127 um and 310 um,
-  because the synthesized slice is larger than the plan's estimate (see the specification, section
-  "Floorplan"). The Rev B outline is derived but not built.
-- Cell counts exceed the sheet's estimates at the top (45,426 top cells against 17,000), mostly the
-  16-entry tracker and the result table; our cell count check fails on it.
-- The top's stages are still rebuilt by file date. A changed date on one RTL file reran its synthesis
-  in this pass and lost the synthesized netlist, which was written again from the same RTL.
+- The partition is 140 x 150.12 um and the block 296 x 372.24 um, not the planned 127 um and 310 um:
+  the synthesized slice is larger than the plan's estimate, and the spine is 16 um higher (see the
+  specification, section "Floorplan"). The Rev B outline is derived but not built.
+- Cell counts exceed the sheet's estimates at the top (45,426 top cells after synthesis against 17,000),
+  mostly the 16-entry tracker and the result table; our cell count check fails on it.
 - The five launch credits per slice can no longer run out since the slice accepts a request every cycle
   (review row R14); they stay, since the RTL is frozen.
-- Review row R12 has no bench run with all of one agent's fills in one slice yet, and R11 has no directed
-  run of its exact case.
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
