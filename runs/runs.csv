@@ -34,3 +34,5 @@ top_place_6,2026-12-23,cfc152d,snoop_filter,global placement,48,45426,0,0,,,,,,t
 top_cts_4,2026-12-23,cfc152d,snoop_filter,clock tree,48,45426,6.1,0,10.0,,,,,top_route.rst
 top_grt_4,2026-12-23,cfc152d,snoop_filter,global route,48,45426,-129.1,-898.8,10.0,0,,,,top_route.rst
 top_grt_5,2026-12-23,75e6fde,snoop_filter,global route,48,45426,1.2,0,10.0,0,,,,top_route.rst
+top_route_1,2026-12-23,75e6fde,snoop_filter,GDS,48,45420,,,,0,0,,,top_route.rst
+signoff_top_1,2026-12-23,75e6fde,snoop_filter,sign-off (SIGNOFF FAIL; 8 checks open with figures),48,45420,-19.1,,-10.1,0,612,,,top_route.rst

@@ -289,3 +289,39 @@ pin access, and ended clean::
     Total          3830702        950359           24.81%             0 /  0 /  0
 
 The repair after global routing met setup (+1.2 ps, from 88 failing endpoints) and hold.
+
+top_route_1 and signoff_top_1
+-----------------------------
+
+Detailed routing of top_grt_5 at 12 threads took 3 hours 23 minutes and ended with no marker after 34
+passes (27,408, 5,437, 4,151, 332, then 157 down to 93 over 27 passes, then 1, 1, 0). Most of the early
+markers were M2 end-of-line and spacing in the spine's logic. The finish and the abstract followed, and
+the first whole sign-off run of the top, with 12 jobs, took 33 minutes (DRC alone)::
+
+    SIGNOFF FAIL snoop_filter (not signed off): 9 passed; failed: gatesim, size, equiv, rtl, grid, routing,
+    antenna, power, lvs, corners, parasitics, clocks, levels, goals; open: structure, crossings, macros,
+    ir, drc, slack, electrical, record
+
+The fourteen failed checks failed only on pending rows that no longer had a miss under them (the rows of
+the unrouted top); those rows are removed. The eight open ones now stand in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -19.1 ps at SS (32 endpoints, ``snp_out2_ready`` to the egress); hold -10.1 ps (3 endpoints, ``upd4_data[19]``)
+   * - ir
+     - 5.60% on VDD and 4.65% on VSS, worst at the tracker SRAMs
+   * - drc
+     - 362 M6.W.2 and 250 M7.W.2 maximum-width markers
+   * - electrical
+     - 45 pins over 0.32 ns of slew at SS, on the update inputs
+   * - structure, crossings, macros
+     - 50 unread inputs, 292 crossings without an entry, 12 LEF obstruction differences
+   * - record
+     - no runs/signoff.csv rows for the top yet
+
+Power under the workload is 258 mW. No ECO, flat timing, scan shift or own check was run on the routed
+top before the session ended.

@@ -15,13 +15,16 @@ M5 and M6 power straps.
 ## Status
 
 This is the first full pass (Rev A). The slice is routed to GDS and signed off: its whole run gives
-SIGNOFF PASS (signoff_slice_5). The top is placed, its clock tree built and its global routing clean,
-with setup and hold met after repair (top_grt_5), on a floorplan whose spine is 64 um high, 16 um more
-than planned (review row R20). Its detailed routing is running; the top has no routed database, GDS or
-sign-off run yet, so the block as a whole is not signed off. The RTL is frozen at commit bb1376c (see
-below). Figures come from the runs named in the table (see `runs/`): the slice's layout from commit
-39dff58's flow on the slice RTL of commit e862120, its last sign-off run (signoff_slice_5) from commit
-a83c329, and the top from commit 75e6fde.
+SIGNOFF PASS (signoff_slice_5). The top is routed to GDS on a floorplan whose spine is 64 um high, 16 um
+more than planned (review row R20): detailed routing ended with no marker after 34 passes (top_route_1),
+and its first whole sign-off run (signoff_top_1) passes every check but eight, which stand in
+`signoff/pending` with their figures: setup -19.1 ps and hold -10.1 ps on a few endpoints, static IR drop
+5.6% against 1.4%, 612 maximum-width DRC markers, slew on the update inputs, unread inputs, crossing
+entries and a LEF difference. The block as a whole is not signed off. Flat timing, the scan shift and our
+own checks have not run on the routed top. The RTL is frozen at commit bb1376c (see below). Figures come
+from the runs named in the table (see `runs/`): the slice's layout from commit 39dff58's flow on the
+slice RTL of commit e862120, its last sign-off run from commit a83c329, and the top from commit 75e6fde's
+flow (signoff_top_1 on the configuration of this commit).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,7 +47,10 @@ a83c329, and the top from commit 75e6fde.
 | mutants caught (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | signoff_slice_5 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_5, CI |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top timing after routing, IR drop, DRC and LVS | | not measured | the top is not routed to GDS yet |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -19.1 ps (32 endpoints), -10.1 ps (3 endpoints) | signoff_top_1 |
+| top static IR drop from the assumed bumps | <= 1.4% | 5.60% VDD, 4.65% VSS (at the tracker SRAMs) | signoff_top_1 |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 362 M6.W.2 and 250 M7.W.2 | signoff_top_1 |
+| top power (workload, TT) | | 258 mW | signoff_top_1 |
 
 ### Closed
 
@@ -77,8 +83,12 @@ sums.
 
 ### Open
 
-- The top's detailed routing, GDS, whole sign-off run, hand-off views, flat timing, the scan shift on the
-  routed top, the M7 check on its delivered abstract and the sum of the IR drops (`signoff/pending`).
+- The top's sign-off misses of signoff_top_1 (`signoff/pending`): timing on a few endpoints (no ECO was
+  run), the IR drop around the tracker SRAMs, the maximum-width DRC markers of the grid's via-stack pads,
+  slew on the update inputs, and unread-input, crossing and LEF entries. The layout picture of the routed
+  top, flat timing, the scan shift on the routed top, `make check-own` (M7 check on the delivered
+  abstract, IR sum) and `make handoff` were not run before the session ended; the top's abstract was
+  written (`make top-abstract`).
 - Review row R12: one agent whose fills all go to a slice that looks up in every cycle gets 0.20 fills a
   cycle, not the 0.25 it needs, since each invalidate waits its two lookups afresh after the previous
   write. A slice RTL that keeps the wait count while another invalidate is queued passed the phase in a
