@@ -8,8 +8,7 @@ the crossbars, the snoop tracker, update routing, the epoch controller and the A
 
 ![Routed filter_slice](doc/pictures/filter_slice_routed.png)
 
-The picture is the routed slice of run slice_route_2 (the top after its clock tree is in
-`doc/pictures/`): the eight table SRAMs in two corner groups at the top, the logic band along the spine-facing (bottom) edge, and the
+The picture is the routed slice of run slice_route_2 (the routed top of run top_route_1 is `doc/pictures/snoop_filter_routed.png`): the eight table SRAMs in two corner groups at the top, the logic band along the spine-facing (bottom) edge, and the
 M5 and M6 power straps.
 
 ## Status
@@ -85,8 +84,7 @@ sums.
 
 - The top's sign-off misses of signoff_top_1 (`signoff/pending`): timing on a few endpoints (no ECO was
   run), the IR drop around the tracker SRAMs, the maximum-width DRC markers of the grid's via-stack pads,
-  slew on the update inputs, and unread-input, crossing and LEF entries. The layout picture of the routed
-  top, flat timing, the scan shift on the routed top, `make check-own` (M7 check on the delivered
+  slew on the update inputs, and unread-input, crossing and LEF entries. Flat timing, the scan shift on the routed top, `make check-own` (M7 check on the delivered
   abstract, IR sum) and `make handoff` were not run before the session ended; the top's abstract was
   written (`make top-abstract`).
 - Review row R12: one agent whose fills all go to a slice that looks up in every cycle gets 0.20 fills a
