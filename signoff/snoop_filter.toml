@@ -8,8 +8,8 @@ revision = "a"
 
 [files]
 synth = "build/snoop_filter/results/asap7/snoop_filter/base/1_2_yosys.v"
-odb = "build/snoop_filter/results/asap7/snoop_filter/base/6_final.odb"
-gds = "build/snoop_filter/results/asap7/snoop_filter/base/6_final.gds"
+odb = "build/snoop_filter/results/asap7/snoop_filter/eco/6_final.odb"
+gds = "build/snoop_filter/results/asap7/snoop_filter/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -47,9 +47,66 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = 'registers are word aligned, so the bridge ignores the two lowest address bits (Snoop filter interface, section "Registers")'
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = 'no register has a field above bit 23, and bits outside the fields ignore writes (Snoop filter interface, section "Registers")'
+
+[[allow]]
+what = "unread_input"
+names = ["upd*_data[35]", "upd*_data[36]", "upd*_data[37]", "upd*_data[38]", "upd*_data[39]"]
+reason = 'bits 39:35 of an update are reserved and ignored (Snoop filter interface, section "Updates")'
+
+# CLOCK CROSSINGS
+# Each reset pin is sampled by two plain flops, and assertion and release both take two edges of
+# its own clock, because the kit's scan flops have no asynchronous reset.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core_rst_n is sampled by the two-flop reset synchronizer of core_clk, whose output feeds only the registered distribution stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset_control.u_apb_reset_sync.stage"]
+modes = ["func"]
+reason = "apb_rst_n is sampled by the two-flop reset synchronizer of apb_clk, whose output resets the APB half of the bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.link", "u_apb_bridge.toggle", "u_apb_bridge.u_core_sync.q[1]"]
+to = ["u_registers.u_apb_sync.first_stage"]
+reason = "the link, the request toggle and the APB half's copy of core_up are register outputs, and the toggle never changes on the same apb_clk edge as the link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_up", "u_registers.core_ack"]
+to = ["u_apb_bridge.u_core_sync.first_stage"]
+reason = "core_up and the acknowledge toggle are register outputs, and the acknowledge clears one core_clk cycle after core_up falls, which the one-period bound on the crossing in the constraints keeps in order at the APB half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.word", "u_apb_bridge.write", "u_apb_bridge.write_data"]
+to = ["u_registers.cfg_enable", "u_registers.epoch_interval", "u_registers.read_data"]
+reason = "the register number, direction and write data are loaded with the request toggle and held until the acknowledge returns, and the core takes them only in the cycle in which the synchronized toggle differs from core_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_apb_bridge.apb_prdata"]
+reason = "the read data is loaded on the edge that flips core_ack and held until the next request, and the APB half takes it only once the synchronized acknowledge matches its toggle"
+
 # POWER SOURCES
 # Assumed flip-chip bumps (integration notes, section "Power delivery"). Written by
-# scripts/bump_sources.tcl from the floorplan database (make top-bumps).
+# scripts/bump_sources.tcl from the routed database after the ECO (make top-bumps).
 [power]
 sources.VDD = [
   ["M9", 20.464, 12.000],
