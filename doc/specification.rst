@@ -547,10 +547,15 @@ obstructions cover only the M7 that the block uses (review row R17). At a 64 nm 
 1,540 of the 4,625 vertical M7 tracks in Rev A and about 1,420 of 4,255 in Rev B. The north and south update pins reach the spine on M7 over the partitions.
 
 The M8 and M9 mesh is fed from flip-chip bumps, with M5 and M6 straps in the partitions and the
-spine. The M9 straps run north and south over the whole block, 1.6 um wide, and reach the partitions' M6
-pins and the spine's M5 straps through via stacks in the gaps of the M7 reservation. The M8 straps run
-east and west, 1.6 um wide in the spine and 2 um wide over the partitions, where they stand between the
-partitions' M6 pin pairs, so that only the M9 straps need stacks there.
+spine. The M9 straps run north and south over the whole block, and reach the partitions' M6 pins and the
+spine's M5 straps through via stacks in the gaps of the M7 reservation. The M8 straps run east and west
+in the spine, and over the partitions they stand between the partitions' M6 pin pairs, so that only the
+M9 straps need stacks there. The floorplan draws the M9 straps and the spine's M8 straps 1.6 um wide,
+VDD and VSS in pairs every 12.288 um. Neither layer carries signals, so the ECO on the routed top widens
+them to 2.0 um, the deck's widest, and adds a second pair midway, so that VDD and VSS alternate every
+3.072 um (``flow/snoop_filter/eco_grid.tcl``). The deck allows M6 at most 0.64 um high and M7 at most
+0.64 um wide, so the same step splits each stack's via arrays into groups of at most four cuts with a
+cut position left empty between them.
 
 The requirements allow a static drop of 2% per rail. The drops of the two levels add, so we give
 0.6% to the partition and 1.4% to the top. The analysis uses 2.0 mW for each 256x64 SRAM and 1.2 mW for

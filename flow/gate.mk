@@ -3,7 +3,7 @@ GATE_STAGE ?= 6_final
 GATE_THREADS ?= 4
 GATE_SIMULATOR ?= verilator
 GATE_SLICE_DB ?= $(SLICE_RESULTS)/$(GATE_STAGE).odb
-GATE_TOP_DB ?= $(TOP_RESULTS)/$(GATE_STAGE).odb
+GATE_TOP_DB ?= $(if $(filter 6_final,$(GATE_STAGE)),$(TOP_FINAL_RESULTS),$(TOP_RESULTS))/$(GATE_STAGE).odb
 GATE_SLICE_CHAINS ?= $(SLICE_REPORTS)/scan_chains.txt
 GATE_TOP_CHAINS ?= $(TOP_BUILD)/reports/asap7/snoop_filter/base/scan_chains.txt
 GATE_NETLISTS = $(GATE_BUILD)/netlists/$(GATE_STAGE)
@@ -54,7 +54,7 @@ flat-timing: $(FLAT_TARGETS)
 $(FLAT_TARGETS): flat-timing-%: $(GATE_NETLISTS)/filter_slice.v $(GATE_NETLISTS)/snoop_filter.v
 	FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
 	FLAT_TOP_NETLIST=$(GATE_NETLISTS)/snoop_filter.v FLAT_SLICE_NETLIST=$(GATE_NETLISTS)/filter_slice.v \
-	FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(call flat_spef,$(GATE_TOP_SIGNOFF),$(TOP_RESULTS),$(word 1,$(subst -, ,$*)))) \
+	FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(call flat_spef,$(GATE_TOP_SIGNOFF),$(TOP_FINAL_RESULTS),$(word 1,$(subst -, ,$*)))) \
 	FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_spef,$(GATE_SLICE_SIGNOFF),$(SLICE_RESULTS),$(word 1,$(subst -, ,$*)))) \
 	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
 	FLAT_REPORT_DIR=$(GATE_BUILD)/flat_timing/$(GATE_STAGE)/$* \

@@ -41,7 +41,7 @@ foreach name {VDD VSS} {
 }
 
 # FEED POINTS
-puts "# Written by scripts/bump_sources.tcl from the floorplan database"
+puts "# Written by scripts/bump_sources.tcl from the routed database after the ECO"
 puts "\[power\]"
 foreach name {VDD VSS} {
   set points {}

@@ -72,10 +72,10 @@ top-finish: top-route
 # ABSTRACT
 # The LEF leaves the M7 reservation open. Each corner's timing view is written in a session of
 # its own, since with both corners loaded the fast view takes the slow clock-to-output.
-top-abstract: top-finish
+top-abstract: top-eco
 	mkdir -p $(TOP_BUILD)/abstract
 	for corner in slow typical fast; do \
-		$(TOP_FLOW) run RUN_SCRIPT=flow/snoop_filter/write_abstract.tcl CORNERS=$$corner \
+		$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/snoop_filter/write_abstract.tcl CORNERS=$$corner \
 			ABSTRACT_DIR=$(abspath $(TOP_BUILD))/abstract RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
@@ -84,11 +84,11 @@ top-abstract: top-finish
 # written against the routed tree.
 top-handoff: top-abstract
 	mkdir -p $(HANDOFF)/snoop_filter
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
 		$(TOP_BUILD)/abstract/snoop_filter.lef $(TOP_BUILD)/abstract/snoop_filter_*.lib \
 		$(HANDOFF)/snoop_filter/
 	for mode in func shift; do \
-		$(TOP_FLOW) run RUN_SCRIPT=flow/common/write_mode_sdc.tcl CORNERS=slow \
+		$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/write_mode_sdc.tcl CORNERS=slow \
 			MODE_SDC=constraints/snoop_filter/$$mode.sdc HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter_$$mode.sdc \
 			RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
@@ -99,8 +99,8 @@ top-timing: top-place
 		TIMING_STAGE=3_place TIMING_SDC=constraints/snoop_filter/func.sdc RUN_LOG_NAME_STEM=timing_3_place
 
 # The sign-off configuration's power sources, written again for comparison with the committed ones.
-top-bumps: top-floorplan
-	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_splash scripts/bump_sources.tcl \
+top-bumps: top-eco
+	BUMP_DB=$(TOP_FINAL_RESULTS)/6_final.odb openroad -exit -no_splash scripts/bump_sources.tcl \
 		| sed -n '/^# Written/,$$p' > $(TOP_BUILD)/bump_sources.toml
 
 top-early: top-synth
