@@ -1,0 +1,94 @@
+Top ECO on the routed database
+==============================
+
+signoff_top_1 left the routed top (top_route_1) with setup -19.1 ps, hold -10.1 ps, 45 slew misses,
+612 maximum-width DRC markers in the grid and a static drop of 5.6%. The ECO works on the routed
+database as a scripted stage (``make top-eco``, ``flow/snoop_filter/eco.tcl``), so that the floorplan,
+placement and routing of top_route_1 stay as they are.
+
+Grid
+----
+
+The maximum-width markers (M6.W.2, M7.W.2) came from the grid's via stacks. A stack from the spine's M5
+straps to M8 leaves an M6 pad as tall as the M8 strap (1.536 um), and a stack from a partition's M6 pins
+to M9 an M7 pad as wide as the M9 strap (1.542 um), where the deck allows 0.64 um. Each of these vias is
+now split into groups of at most four cuts, with one cut position left empty between the groups, inside
+the old via, so no signal wire comes nearer than before.
+
+The voltage map of signoff_top_1 showed most of the drop in the M8 and M9 mesh: the partitions' pins
+read up to 3.0% and the spine's cells 2.8%, and the tracker SRAMs 5.6% on top of that. Neither layer
+carries signals, so the straps were filled out on the routed database: the M9 straps and the spine's M8
+straps grow from 1.6 to 2.0 um, the deck's widest, and a second pair runs midway between the pairs, so
+that VDD and VSS alternate every 3.072 um. The bump feed points were written again from the new straps
+(``make top-bumps``). The local drop at the tracker SRAMs comes from their few M5 straps and stacks in
+the spine, which the routed database cannot take without moving signal wires; it needs a denser grid
+over the SRAMs in the floorplan::
+
+    Grid ECO: 6008 stack vias and 428 M6 patches split into groups of at most four cuts
+    Grid ECO: 57 straps widened to 2.0 um and 55 added on M8 and M9
+    Grid ECO: 1793 M8 to M9 vias added
+
+Timing and slew
+---------------
+
+Timing in the ECO session reads the sign-off extraction of top_route_1 and estimates only the nets that
+repair changes. It read -7.4 ps of setup and -18.9 ps of hold against sign-off's -19.1 and -10.1 ps,
+since the flow's SDC leaves the scan controls free and so times the shift paths as well. Repair used a
+setup margin of 15 ps and a hold margin of 10 ps::
+
+    [INFO RSZ-0034] Found 135 slew violations.
+    [INFO RSZ-0039] Resized 22 instances.
+    [INFO RSZ-0038] Inserted 28 buffers in 113 nets.
+    final |  0 | 15 |  7 | 0 | 0 | +0.0% | 16.041 | ... | 0 | u_snoop_egress.snp_target[7]
+    [INFO RSZ-0032] Inserted 204 hold buffers.
+    worst slack max 16.04
+    worst slack min 10.00
+    ECO: 239 new cells, 568 nets to route again
+
+Twelve slew misses of up to 12.8 ps remained in the session (``_73529_/Y``, 332.8 ps against 320),
+on gates that repair could not size further. Only new and resized cells moved in legalisation.
+Legalisation moved one buffer 126 um, since repair had put it over a partition.
+
+The partition's abstract
+------------------------
+
+The routed top held an earlier abstract of the partition, whose obstructions end 72 nm lower than those
+of the abstract written from the routed slice, so sign-off's ``macros`` check found 12 differences.
+The ECO writes its result as DEF and reads it again against the present abstract
+(``flow/snoop_filter/eco_abstract.tcl``).
+
+Runs
+----
+
+- top_eco_1 and top_eco_2 read the layout from DEF against the new abstract. That DEF has no global
+  routing guides, and detailed routing then routed the whole top again: the first pass ended with
+  7,131 markers after 43 minutes. It was stopped. The ECO now reads the routed database with its guides
+  and converts to the new abstract only at the end.
+- Before top_eco_3, an edit of ``flow/snoop_filter/flow.mk``, which counts as an input of the top's
+  synthesis, made ``make top-eco`` rebuild the top from synthesis, and the build lost the results of
+  top_route_1 before the run was stopped. The ECO therefore starts from the copy of top_route_1 that
+  signoff_top_1 exported (its database and extraction), through ``make top-eco-run
+  TOP_ECO_SOURCE=...``. ``make signoff`` rebuilds top_route_1 from the committed flow first.
+
+Checks on top_route_1
+---------------------
+
+The scan shift and flat timing ran on the routed top before the ECO (top_route_1, with the netlist
+written from its database):
+
+- ``make scan-shift-top``: five chains (10,411 to 10,416 flops, and 71 on ``apb_clk``), zeros, ones and
+  random starts, no mismatch::
+
+      SCAN SHIFT PASS: snoop_filter, 5 chains, starts zeros, ones, random
+
+- ``make flat-timing`` at SS, mode func, with the top's sign-off extraction and the slice's flow
+  extraction for each copy::
+
+      setup WNS     -20.0 ps  TNS      -251.3 ps  violating endpoints 32
+      hold  WNS      -8.3 ps  TNS       -15.0 ps  violating endpoints 2
+      setup into   u_slice0 slack     204.2 ps
+
+  The shift mode read the same hold miss and no setup miss at SS. At FF both modes read no setup miss
+  and one hold endpoint at -0.3 ps. These agree with signoff_top_1 at SS (-19.1 and -10.1 ps); at FF
+  sign-off read -8.4 ps of hold on the top's own paths, which flat timing does not repeat. The reason
+  was not looked into.

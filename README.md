@@ -15,15 +15,17 @@ M5 and M6 power straps.
 
 This is the first full pass (Rev A). The slice is routed to GDS and signed off: its whole run gives
 SIGNOFF PASS (signoff_slice_5). The top is routed to GDS on a floorplan whose spine is 64 um high, 16 um
-more than planned (review row R20): detailed routing ended with no marker after 34 passes (top_route_1),
-and its first whole sign-off run (signoff_top_1) passes every check but eight, which stand in
-`signoff/pending` with their figures: setup -19.1 ps and hold -10.1 ps on a few endpoints, static IR drop
-5.6% against 1.4%, 612 maximum-width DRC markers, slew on the update inputs, unread inputs, crossing
-entries and a LEF difference. The block as a whole is not signed off. Flat timing, the scan shift and our
-own checks have not run on the routed top. The RTL is frozen at commit bb1376c (see below). Figures come
-from the runs named in the table (see `runs/`): the slice's layout from commit 39dff58's flow on the
-slice RTL of commit e862120, its last sign-off run from commit a83c329, and the top from commit 75e6fde's
-flow (signoff_top_1 on the configuration of this commit).
+more than planned (review row R20): detailed routing ended with no marker after 34 passes (top_route_1).
+Its first whole sign-off run (signoff_top_1) left eight checks open. The unread inputs and the crossings
+are now listed, and a scripted ECO on the routed database (`make top-eco`, `runs/top_eco.rst`) splits
+the grid's wide via pads, fills out the M8 and M9 mesh, repairs slew, setup and hold, and reads the
+partition's present abstract. The ECO's detailed routing had not ended when this commit was made, so
+no sign-off run has judged it yet, and the block as a whole is not signed off. The scan shift through
+all five chains and flat timing have run on the routed top before the ECO (top_route_1). The RTL is
+frozen at commit bb1376c (see below). Figures come from the runs named in the table (see `runs/`): the
+slice's layout from commit 39dff58's flow on the slice RTL of commit e862120, its last sign-off run from
+commit a83c329, the top from commit 75e6fde's flow (signoff_top_1 on that commit's configuration), and
+the ECO session's own figures from this commit's scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,8 +49,11 @@ flow (signoff_top_1 on the configuration of this commit).
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_5, CI |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
 | top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -19.1 ps (32 endpoints), -10.1 ps (3 endpoints) | signoff_top_1 |
+| flat timing across the hierarchy at SS, func | slack >= 0 | setup -20.0 ps (32 endpoints), hold -8.3 ps (2) | own script on top_route_1 |
+| scan shift through every top chain | no mismatch | 5 chains, zeros, ones and random starts pass | own script on top_route_1 |
+| top timing in the ECO session after repair (sign-off extraction, changed nets estimated) | slack >= 0 | +16.0 ps setup, +10.0 ps hold | top_eco_3 (not yet judged by sign-off) |
 | top static IR drop from the assumed bumps | <= 1.4% | 5.60% VDD, 4.65% VSS (at the tracker SRAMs) | signoff_top_1 |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 362 M6.W.2 and 250 M7.W.2 | signoff_top_1 |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 362 M6.W.2 and 250 M7.W.2 (the ECO splits the pads) | signoff_top_1 |
 | top power (workload, TT) | | 258 mW | signoff_top_1 |
 
 ### Closed
@@ -74,7 +79,8 @@ flow (signoff_top_1 on the configuration of this commit).
   simulation, channel widths, SLVT share, the M7 reservation in the layout and in the delivered abstract,
   skew and insertion delay, the sum of both levels' IR drop, cell counts against the sheet, the scan shift
   through every chain at both levels and flat timing across the hierarchy. Each was seen failing on a bad
-  input. Those that need the routed top have not run on it.
+  input. The scan shift and flat timing have run on the routed top (top_route_1); the checks of the delivered
+  abstract and the IR sum wait for the ECO's result.
 
 CI (`make test`) took 14 minutes in a fresh clone with an empty HOME at an earlier landing; the top's
 early run on its synthesized netlist passed in a fresh clone after the top's stages were put on content
@@ -82,11 +88,18 @@ sums.
 
 ### Open
 
-- The top's sign-off misses of signoff_top_1 (`signoff/pending`): timing on a few endpoints (no ECO was
-  run), the IR drop around the tracker SRAMs, the maximum-width DRC markers of the grid's via-stack pads,
-  slew on the update inputs, and unread-input, crossing and LEF entries. Flat timing, the scan shift on the routed top, `make check-own` (M7 check on the delivered
-  abstract, IR sum) and `make handoff` were not run before the session ended; the top's abstract was
-  written (`make top-abstract`).
+- The ECO (top_eco_3) was still in detailed routing at this commit. Once it ends, `make top-eco-run`
+  finishes its GDS and a whole sign-off run judges it. Until then the top's misses of signoff_top_1
+  stand in `signoff/pending` with their figures: setup -19.1 ps and hold -10.1 ps on a few endpoints,
+  static IR drop 5.60% against 1.4%, 612 maximum-width DRC markers in the grid, 45 slew misses, the
+  LEF difference, and no `runs/signoff.csv` rows for the top.
+- Static IR drop will stay open after the ECO: the tracker SRAMs add about 19 mV of local drop through
+  the few M5 straps and stacks that reach them, which only a denser grid over the SRAMs in the
+  floorplan, and a new routing of the top, can mend.
+- The results of top_route_1 were lost from the build by an unintended rebuild (`runs/top_eco.rst`). The
+  ECO starts from the copy that signoff_top_1 exported; `make signoff` rebuilds top_route_1 first.
+- `make check-own` (the M7 check on the delivered abstract, the IR sum) and `make handoff` have not run
+  on the ECO's result.
 - Review row R12: one agent whose fills all go to a slice that looks up in every cycle gets 0.20 fills a
   cycle, not the 0.25 it needs, since each invalidate waits its two lookups afresh after the previous
   write. A slice RTL that keeps the wait count while another invalidate is queued passed the phase in a
@@ -130,9 +143,10 @@ installed with the flow; no kit file is copied into the repository.
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/` |
 | `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier |
+| `make top-eco` | the top's ECO on its routed database, to GDS (`make top-eco-run TOP_ECO_SOURCE=FOLDER` starts from a routed top kept elsewhere) |
 | `make check-own`, `make scan-shift`, `make flat-timing` | the project's own checks of what the sign-off command does not measure |
 | `make bench-busy-slice` | the bench's busy-slice fill phase (review row R12), a listed miss that fails on the frozen RTL |
-| `make top-bumps` | the top's bump feed points written again from its floorplan, to compare with `signoff/snoop_filter.toml` |
+| `make top-bumps` | the top's bump feed points written again from the ECO's straps, to compare with `signoff/snoop_filter.toml` |
 | `make model` | the Murphi protocol models, about 16 minutes |
 
 `build/` may be a link to a cache folder. Each stage of either level keeps its results while the content
