@@ -37,6 +37,6 @@ top_grt_5,2026-12-23,75e6fde,snoop_filter,global route,48,45426,1.2,0,10.0,0,,,,
 top_route_1,2026-12-23,75e6fde,snoop_filter,GDS,48,45420,,,,0,0,,,top_route.rst
 signoff_top_1,2026-12-23,75e6fde,snoop_filter,sign-off (SIGNOFF FAIL; 8 checks open with figures),48,45420,-19.1,,-10.1,0,612,,,top_route.rst
 top_eco_1,2026-12-23,5cf57c2,snoop_filter,ECO detailed route (stopped; read from DEF without guides; 7131 markers after the first pass),48,45420,16.0,0,10.0,0,7131,,,top_eco.rst
-top_eco_3,2026-12-23,5cf57c2,snoop_filter,ECO detailed route (running at this landing),48,45420,16.0,0,10.0,0,,,,top_eco.rst
+top_eco_3,2026-12-23,5cf57c2,snoop_filter,ECO detailed route (running at this landing; 5932 markers after the first pass),48,45420,16.0,0,10.0,0,5932,,,top_eco.rst
 scan_shift_top_route_1,2026-12-23,5cf57c2,snoop_filter,scan shift on the routed top (pass),48,45420,,,,,,,,top_eco.rst
 flat_timing_top_route_1,2026-12-23,5cf57c2,snoop_filter,flat timing at SS and FF (fails),48,45420,-20.0,-251.3,-8.3,,,,,top_eco.rst

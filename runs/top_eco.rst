@@ -64,6 +64,14 @@ Runs
   routing guides, and detailed routing then routed the whole top again: the first pass ended with
   7,131 markers after 43 minutes. It was stopped. The ECO now reads the routed database with its guides
   and converts to the new abstract only at the end.
+- top_eco_3 reads the database with its guides, but detailed routing still routed the whole top again:
+  its first pass took 45 minutes over 552,884 um of wire and ended with 5,932 markers, spread over
+  every layer (M1 spacing 566, M7 shorts 593, V6 cut spacing 384 and others)::
+
+      [INFO DRT-0199]   Number of violations = 5932.
+
+  So on this database an ECO costs a full detailed routing of the top (3 hours 23 minutes for
+  top_route_1), not a local one. It was still running at the landing.
 - Before top_eco_3, an edit of ``flow/snoop_filter/flow.mk``, which counts as an input of the top's
   synthesis, made ``make top-eco`` rebuild the top from synthesis, and the build lost the results of
   top_route_1 before the run was stopped. The ECO therefore starts from the copy of top_route_1 that

@@ -88,8 +88,9 @@ sums.
 
 ### Open
 
-- The ECO (top_eco_3) was still in detailed routing at this commit. Once it ends, `make top-eco-run`
-  finishes its GDS and a whole sign-off run judges it. Until then the top's misses of signoff_top_1
+- The ECO (top_eco_3) was still in detailed routing at this commit. Its detailed routing routes the
+  whole top again (5,932 markers after its first 45-minute pass), not only the changed nets. Once it
+  ends, `make top-eco-run` finishes its GDS and a whole sign-off run judges it. Until then the top's misses of signoff_top_1
   stand in `signoff/pending` with their figures: setup -19.1 ps and hold -10.1 ps on a few endpoints,
   static IR drop 5.60% against 1.4%, 612 maximum-width DRC markers in the grid, 45 slew misses, the
   LEF difference, and no `runs/signoff.csv` rows for the top.
