@@ -82,7 +82,7 @@ the ECO session's own figures from this commit's scripts.
   input. The scan shift and flat timing have run on the routed top (top_route_1); the checks of the delivered
   abstract and the IR sum wait for the ECO's result.
 
-CI (`make test`) took 14 minutes in a fresh clone with an empty HOME at an earlier landing; the top's
+CI (`make test`) passed in a fresh clone with an empty HOME at commit dcb2df1 (45 minutes at low priority beside a detailed routing; 14 minutes alone at an earlier landing); the top's
 early run on its synthesized netlist passed in a fresh clone after the top's stages were put on content
 sums.
 
