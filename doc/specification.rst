@@ -92,105 +92,295 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 50 14
+   :widths: 18 12 37 11 11 11
 
    * - unit
      - level
      - function
      - plan estimate (cells)
+     - derived (cells)
+     - synthesis (cells)
    * - snoop ingress
      - top, west end
      - port registers, sequence numbers, slice hash, request queues per port and slice (4 x 4, two
        entries each)
      - 2,500
+     - 6,774
+     - 6,767
    * - request crossbar
      - top, spine
      - round-robin arbiter per slice, credited launch to each slice
      - 800
+     - 1,084
+     - 1,340
    * - response crossbar and result table
      - top, spine and west end
      - skip vectors from the four slices, written by sequence number, up to four a cycle
      - 1,500
+     - 7,664
+     - 7,580
    * - snoop tracker
      - top, west end
      - in-order payload queue per port, the oldest 16 entries in flops and up to 16 more of 128 bits
        per port in the two 64x64 SRAMs
      - 8,000 with eight flop entries
+     - 20,094
+     - 21,768
    * - snoop egress
      - top, west end
-     - head-of-port check, target vector, output registers
+     - head-of-port check, target vector, skid and output registers
      - 800
+     - 4,794
+     - 4,115
    * - update routing
      - top, spine
      - port registers, credit counters, epoch tag, slice hash, fixed-latency delivery to the slices
      - 2,000
+     - 1,992
+     - 1,978
    * - epoch controller
      - top, spine centre
      - interval counter, advance rule, equal-depth epoch pipelines to the slices
      - 400
+     - 232
+     - 273
    * - APB bridge and registers
      - top, spine centre
      - APB3 slave on ``apb_clk``, request and acknowledge crossing, registers on ``core_clk``
      - 1,200
+     - 1,341
+     - 1,495
+   * - reset and test control
+     - top, spine centre
+     - reset synchronizers and stages, ``upd_link_up`` with its guard time, test enable
+     - none
+     - 113
+     - 103
    * - request input and scheduler
      - slice
      - input register, set index, lookup slot in every cycle with a request
      - 1,000 with a five-entry request buffer
+     - 184
+     - 179
+   * - update input and hash
+     - slice
+     - input registers of the updates, epoch and enable, set index and tag of each update
+     - none
+     - 762
+     - 721
    * - agent tables (x8)
      - slice
      - SRAM wrapper, read-data register, two tag compares, read-modify-write engine, grant of the SRAM,
        write-data register
      - 1,800 each
+     - 7,180
+     - 7,061
    * - update queues (x8)
      - slice
      - in-order queue per table for inserts and invalidates, 12 places of which 6 are kept for
        invalidates
      - with the tables
+     - 11,520
+     - 11,784
    * - fill window
      - slice
-     - FILL_WINDOW_ENTRIES entries, matched in the final lookup stage
+     - FILL_WINDOW_ENTRIES entries (48), matched in the final lookup stage
      - 2,800 at 32
+     - 4,768
+     - 4,818
    * - skip merge
      - slice
      - hit, epoch check and window match per agent into the skip vector
      - 300
+     - 58
+     - 66
    * - scrubber
      - slice
      - sweeps every set of every table once per epoch and clears stale ways
      - 400
+     - 392
+     - 401
 
-The plan's estimates add up to 18,900 cells for a slice at 32 window entries and 17,200 for the top,
-about 93,000 for the block. The requirements expect about 24,000 per partition and 17,000 for the top,
-113,000 in all, with 34 SRAMs (eight per slice and two in the top). The counts of the design as built are
-these:
+The synthesis counts are the flow's, before the scan swap, on the present RTL. The slice is synthesized
+with its hierarchy kept (run slice_route_4), so its cells are counted by instance path. The flow flattens
+the top and keeps a unit's name only on its flops. The top's counts per unit therefore come from the same
+synthesis with the hierarchy kept (run top_synth_units, ``SYNTH_HIERARCHICAL=1``), which gives 45,419
+cells against 45,420 in the flow's netlist of run top_route_2. Both netlists have the same flops in every
+unit, except that the flat one shares four between the ingress and the tracker, which register the same
+handshake. The three cells at the top's own level (the test-enable OR, a buffer and a tie cell) are
+counted with reset and test control.
+
+Derivation
+~~~~~~~~~~
+
+We derive each unit from its RTL at 48 window entries. Register and entry bits are counted from the
+declarations, and multiplexer inputs, compares, hashes and counters from the statements that read them.
+Each construct costs a fixed number of cells:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 20 35
+   :widths: 45 10 45
+
+   * - construct
+     - cells
+     - reason
+   * - register bit
+     - 2
+     - the kit's scan-capable flop (DFFHQN) has only an inverted output, which takes an inverter
+   * - entry bit read through a multiplexer
+     - 1.5
+     - the multiplexer absorbs the inversion about half the time
+   * - bit read only by a compare
+     - 1
+     - the XNOR absorbs the inversion
+   * - multiplexer data input with a coded or hold select
+     - 1.25
+     - decoded select gates, tree and select buffers
+   * - input of an AND-OR merge with one-hot selects
+     - 0.75
+     - an AO222 or AO22 cell takes three or two data inputs
+   * - compared bit
+     - 1.25
+     - an XNOR and a share of the reduction tree
+   * - hash XOR, clock gate, control gate
+     - 1
+     -
+   * - counter bit, adder bit
+     - 2, 4
+     - half adder with its carry, full adder
+
+These costs are averages of the kit's mapping as it appears in both netlists, so the derivation explains
+the counts rather than predicting them. The flop counts are exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 66 14
+
+   * - unit
+     - counted in the RTL
+     - derived
+   * - snoop ingress
+     - 500 register bits, 1,248 entry bits (32 request entries of 39 bits), 32 clock gates, 2,680
+       multiplexer inputs (808 holding the input registers, 1,872 at the 16 queue heads), 104 XORs,
+       32 adder bits, 52 counter bits, 184 gates
+     - 6,774
+   * - request crossbar
+     - 192 register bits, 656 merge inputs (4 slices x 4 ports x 41 bits), 12 adder bits, 160 gates
+     - 1,084
+   * - result table
+     - 1,152 entry bits (4 ports x 32 entries x 9 bits), 128 clock gates, 1,152 multiplexer inputs
+       (32:1 at each head), 4,096 merge inputs (four slices into each skip bit), 1,296 gates
+     - 7,664
+   * - snoop tracker
+     - 131 register bits, 6,208 entry bits (4 ports x 16 slots x 97 bits), 64 clock gates, 7,408
+       multiplexer inputs (6,208 at the 16:1 head reads, 768 choosing the slot data, 384 choosing the
+       SRAM write data, 48 pointer reads), 120 adder bits, 64 counter bits, 80 compared bits, 488 gates
+     - 20,094
+   * - snoop egress
+     - 889 register bits, 2,080 multiplexer inputs (4 ports x 104 bits, two at the skid register and
+       three at the output register), 43 adder bits, 20 counter bits, 204 gates
+     - 4,794
+   * - update routing
+     - 668 register bits, 208 XORs (eight slice hashes), 72 adder bits, 160 gates
+     - 1,992
+   * - epoch controller
+     - 47 register bits, 29 counter bits, 48 compared bits, 20 gates
+     - 232
+   * - APB bridge and registers
+     - 266 register bits, 332 multiplexer inputs, 15 adder bits, 116 counter bits (four 32-bit
+       statistics counters), 102 gates
+     - 1,341
+   * - reset and test control
+     - 38 register bits, 37 gates
+     - 113
+   * - request input and scheduler
+     - 80 register bits, 24 XORs (set index)
+     - 184
+   * - update input and hash
+     - 280 register bits, 192 XORs (eight set indexes), 2 counter bits, 6 gates
+     - 762
+   * - agent tables (x8)
+     - each: 149 register bits, 24 bits read only by a compare, 3 clock gates, 294 multiplexer inputs
+       (modify, write data, SRAM address), 108 compared bits, 5 counter bits, 60 gates
+     - 7,180
+   * - update queues (x8)
+     - each: 24 register bits, 456 entry bits (12 places of 38 bits), 12 clock gates, 456 multiplexer
+       inputs (12:1 at the head), 4 adder bits, 8 counter bits, 94 gates
+     - 11,520
+   * - fill window
+     - 104 register bits, 1,792 bits read only by a compare (48 keys and eight lookup copies of 32
+       bits), 48 clock gates, 1,536 compared bits, 800 gates
+     - 4,768
+   * - skip merge
+     - 24 register bits, 10 gates
+     - 58
+   * - scrubber
+     - 77 register bits, 64 counter bits, 64 compared bits, 30 gates
+     - 392
+
+Sizes of the levels
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
 
    * - level
      - plan estimate
      - requirements
-     - count
+     - derived
+     - synthesis
+     - accepted by the check
    * - slice
      - 19,000
      - about 24,000
-     - 24,371 (flow synthesis, final RTL, 48 window entries)
+     - 24,864
+     - 25,030 (slice_route_4)
+     - 22,378 to 27,350
    * - top, own logic
      - 17,000
      - about 17,000
-     - about 29,500 (yosys count with the 16-entry tracker)
-   * - block
+     - 44,088
+     - 45,420 (top_route_2)
+     - 39,680 to 48,496
+   * - unique logic (slice and top)
+     - 36,000
+     - about 41,000
+     - 68,952
+     - 70,450
+     - follows from the levels
+   * - block (four slices and top)
      - 93,000
      - about 113,000
-     - about 127,000
+     - 143,544
+     - 145,540
+     - follows from the levels
 
-The flow's count of the top will replace the yosys figure. Both levels exceed the plan for three reasons.
-ASAP7 maps each stored bit and each compare to more cells than the plan assumed, since a bit with an
-enable becomes a flop and a multiplexer. The tracker holds 16 flop entries per port instead of eight (see
-"Throughput"). Each table's update queue has 12 places of a 34-bit line, a kind and an epoch, and the
-queues alone take about 11,700 cells of the slice. The counts per slice unit are given in the run record
-*Slice first synthesis and the window size*. No logic was added or removed to reach a count.
+The slice is 4% above the requirements' 24,000, because the window has 48 entries and each update queue
+has 12 places of 38 bits. The top's own logic is 2.67 times their 17,000, and the derivation accounts for
+all of it but 3%. The difference lies on the snoop path, which holds each 96-bit payload in flops at
+several stages:
+
+- The tracker keeps the oldest 16 snoops of each port in flops (see "Throughput"), 6,144 payload bits
+  read at each head through a 16:1 multiplexer. It derives to 20,094 cells, where the plan had 8,000 for
+  eight entries.
+- The result table keeps a 9-bit entry for each of the 32 sequence numbers of every port, written from
+  any of the four slices and read at the head, 7,664 cells against the plan's 1,500.
+- The ingress and the egress hold the payload in their input, skid and output registers, and the
+  ingress queues 32 requests of 39 bits, 11,568 cells against 3,300.
+- A register bit costs about two cells, where the plan counted about one.
+
+These four units take 39,326 of the 44,088 derived cells. The requirements give their sizes as
+estimates, so we plan each level at its derived size. No logic was added or removed to reach a count.
+
+The project's cell-count check (``make check-cell-counts``) holds each level's synthesized count to
+its derived size within 10%, and prints the requirements' figure beside it. It also requires exactly
+the requirements' SRAMs, eight in the slice and two in the top, 34 in all. We chose 10% for two
+reasons. The costs per construct are averages, and single units differ from their derived size by up
+to 24%, so a change in the mix of units or in the flow's mapping can move a level by several percent.
+The levels now lie 3.0% (top) and 0.7% (slice) from their derived sizes. A wider band would no longer
+catch a change of one sizing step. The slice moved by 2,971 cells (12%) from 40 to 48 window entries
+(runs slice_window_40 and slice_window_48), and a tracker with eight flop entries instead of 16 would
+take about 8,800 cells (20%) off the top.
 
 Lookup pipeline
 ---------------
@@ -402,6 +592,11 @@ Clocks, resets, scan and crossings
   partition in both revisions, and crosses it on M7 to the root buffer in the spine. The top's tree feeds
   the top's registers, its two SRAMs and the clock pin of each partition, and it is balanced against the
   partitions' insertion delay.
+- The clock trees must meet three margins at SS and at FF on the routed and extracted layout, with each
+  register's clock arrival taken midway between its early and late arrival. A partition's registers must
+  lie within 60 ps of each other, and the top's own registers within 80 ps. The mean arrival at each
+  partition's registers must lie within 25 ps of the mean at the top's own registers, because that offset
+  comes straight out of the flat hold margin at FF on every path between the two levels.
 - Register accesses cross from ``apb_clk`` to ``core_clk`` by a request toggle and back by an acknowledge
   toggle, each through a two-flop synchronizer (``sf_sync_2ff``). Address, write data and direction stay
   stable while a request is outstanding, and the core holds the read data until the acknowledge is seen.

@@ -4,15 +4,13 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
 # INPUTS
 CHECK_SLICE_SYNTH ?= $(SLICE_RESULTS)/1_synth.odb
-CHECK_SLICE_CTS ?= $(SLICE_RESULTS)/4_cts.odb
 CHECK_SLICE_FINAL ?= $(SLICE_RESULTS)/6_final.odb
-CHECK_SLICE_SPEF ?=
+CHECK_SLICE_PARASITICS ?= build/signoff/filter_slice/parasitics
 CHECK_SLICE_SIGNOFF ?= build/signoff/filter_slice/report.json
 CHECK_TOP_SYNTH ?= $(TOP_RESULTS)/1_synth.odb
 CHECK_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_floorplan.odb
-CHECK_TOP_CTS ?= $(TOP_RESULTS)/4_cts.odb
 CHECK_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.odb
-CHECK_TOP_SPEF ?=
+CHECK_TOP_PARASITICS ?= build/signoff/top_verdict/parasitics
 CHECK_TOP_LEF ?= $(TOP_BUILD)/abstract/snoop_filter.lef
 CHECK_TOP_SIGNOFF ?= build/signoff/snoop_filter/report.json
 CHECK_RTL ?= rtl
@@ -53,30 +51,44 @@ check-slvt:
 	CHECK_SLICE_DB=$(CHECK_SLICE_FINAL) CHECK_TOP_DB=$(CHECK_TOP_FINAL) \
 		$(CHECK_OPENROAD) scripts/check_slvt.tcl
 
+# CHECK_CELL_SIZES may name a file of other derived sizes (tests/cases/cell_sizes_*.txt).
+CHECK_CELL_SIZES ?=
+
 check-cell-counts:
-	CHECK_SLICE_DB=$(CHECK_SLICE_SYNTH) CHECK_TOP_DB=$(CHECK_TOP_SYNTH) \
+	CHECK_SLICE_DB=$(CHECK_SLICE_SYNTH) CHECK_TOP_DB=$(CHECK_TOP_SYNTH) CHECK_CELL_SIZES=$(CHECK_CELL_SIZES) \
 		$(CHECK_OPENROAD) scripts/check_cell_counts.tcl
 
 # CLOCK TREE
-# Each level is read in an ORFS session with the slow corner alone, so that its Liberty files
-# are the flow's. The top takes the partition's register latency from the partition's run.
-CHECK_FLOW = $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile run CORNERS=slow \
-	NUM_CORES=$(CHECK_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
-	CLOCK_CHECK_RESULT=$(abspath $(CHECKS_WORK))/filter_slice_clock_latency.tcl
+# Both levels are read routed, with the sign-off extraction, in OpenSTA as the flat timing reads
+# them, one level and corner a session. The top is read flat, each partition copy with the
+# slice's netlist and SPEF. Each netlist is written afresh from its database.
+CLOCK_WORK = $(CHECKS_WORK)/clock_tree
+# CHECK_CLOCK_LIMITS may name a file of other limits (tests/cases/clock_tree_*.txt).
+CHECK_CLOCK_LIMITS ?=
+CLOCK_CHECK = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock_tree.tcl
 
 check-clock-tree:
-	rm -f $(CHECKS_WORK)/filter_slice_clock_latency.tcl
-	$(CHECK_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/filter_slice/config.mk \
-		WORK_HOME=$(abspath $(CHECKS_WORK))/filter_slice CLOCK_CHECK_LEVEL=filter_slice \
-		CLOCK_CHECK_DB=$(abspath $(CHECK_SLICE_CTS)) CLOCK_CHECK_SPEF=$(CHECK_SLICE_SPEF) \
-		CLOCK_CHECK_SDC=constraints/filter_slice/flow.sdc; \
-	slice=$$?; \
-	$(CHECK_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/snoop_filter/config.mk SLICE_ABSTRACT=$(abspath $(TOP_SLICE_ABSTRACT)) \
-		WORK_HOME=$(abspath $(CHECKS_WORK))/snoop_filter CLOCK_CHECK_LEVEL=snoop_filter \
-		CLOCK_CHECK_DB=$(abspath $(CHECK_TOP_CTS)) CLOCK_CHECK_SPEF=$(CHECK_TOP_SPEF) \
-		CLOCK_CHECK_SDC=constraints/snoop_filter/flow.sdc; \
-	top=$$?; \
-	test $$slice -eq 0 -a $$top -eq 0
+	rm -rf $(CLOCK_WORK)
+	mkdir -p $(CLOCK_WORK)
+	if test -f $(CHECK_SLICE_FINAL); then \
+		NETLIST_DB=$(CHECK_SLICE_FINAL) NETLIST_OUT=$(CLOCK_WORK)/filter_slice.v \
+			openroad -no_init -no_splash -exit -threads 1 scripts/write_netlist.tcl; fi
+	if test -f $(CHECK_TOP_FINAL); then \
+		NETLIST_DB=$(CHECK_TOP_FINAL) NETLIST_OUT=$(CLOCK_WORK)/snoop_filter.v \
+			openroad -no_init -no_splash -exit -threads 1 scripts/write_netlist.tcl; fi
+	failed=0; \
+	for level in filter_slice snoop_filter; do \
+		for corner in slow fast; do \
+			CLOCK_CHECK_LEVEL=$$level CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_WORK=$(CLOCK_WORK)/$$level-$$corner \
+			CLOCK_CHECK_LIMITS=$(CHECK_CLOCK_LIMITS) \
+			CLOCK_CHECK_SLICE_DB=$(CHECK_SLICE_FINAL) CLOCK_CHECK_SLICE_NETLIST=$(CLOCK_WORK)/filter_slice.v \
+			CLOCK_CHECK_SLICE_PARASITICS=$(CHECK_SLICE_PARASITICS) \
+			CLOCK_CHECK_TOP_DB=$(CHECK_TOP_FINAL) CLOCK_CHECK_TOP_NETLIST=$(CLOCK_WORK)/snoop_filter.v \
+			CLOCK_CHECK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) \
+			$(CLOCK_CHECK) || failed=1; \
+		done; \
+	done; \
+	test $$failed -eq 0
 
 # IR DROP OF BOTH LEVELS
 check-ir-sum:

@@ -54,48 +54,11 @@ foreach flavor {L R SL} {
   }
 }
 
-# Each clock gate has an unconditional CLK to GCLK arc and two falling arcs under ENA and SE.
-# Once test_mode holds SE at 1, OpenSTA takes the condition as true and drops the unconditional
-# arc, so GCLK gets no rising edge and the gated registers go untimed. A run-time copy of each
-# SEQ view without the two conditional arcs is read instead, which leaves rising delays as
-# they are.
+source [file join [file dirname [info script]] clock_gate_view.tcl]
 foreach flavor {L R SL} {
   set source [require $library_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner_tag}_nldm_220123.lib "SEQ ${flavor}VT view"]
   set target $report_dir/[file tail $source]
-  set input [open $source]
-  set output [open $target w]
-  set in_gate 0
-  set collecting 0
-  set removed 0
-  set gates 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*(\w+)\s*\)} $line -> cell]} {
-      set in_gate [string match ICG* $cell]
-      incr gates $in_gate
-    }
-    if {$in_gate && !$collecting && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
-      set collecting 1
-      set depth 0
-      set held {}
-    }
-    if {!$collecting} {
-      puts $output $line
-      continue
-    }
-    lappend held $line
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$depth == 0} {
-      set group [join $held \n]
-      if {[regexp {\mwhen\s*:} $group] && [regexp {timing_type\s*:\s*combinational_fall} $group]} {
-        incr removed
-      } else {
-        puts $output $group
-      }
-      set collecting 0
-    }
-  }
-  close $input
-  close $output
+  lassign [clock_gate_view $source $target] gates removed
   if {$gates == 0 || $removed != 2 * $gates} {
     error "flat timing: $source has $gates clock gates and $removed conditional arcs, expected two a gate"
   }
