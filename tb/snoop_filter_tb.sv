@@ -178,6 +178,8 @@ module snoop_filter_tb;
   bit core_reset_active;
   longint reset_assert_cycle;
   longint core_release_cycle;
+  bit pulse_pending;         // a reset pulse below the stated width, not yet seen at the ports
+  longint pulse_cycle;
   logic [33:0] hot_lines [HOT_LINES];
 
   // Snoop sources
@@ -454,6 +456,8 @@ module snoop_filter_tb;
     core_reset_active = 1;
     reset_assert_cycle = 0;
     core_release_cycle = 0;
+    pulse_pending = 0;
+    pulse_cycle = -1;
     snoop_pattern = SNOOPS_OFF;
     snoop_slice = 0;
     snoop_ports = '1;
@@ -636,6 +640,7 @@ module snoop_filter_tb;
     watch_agents();
     if (checking) begin
       watch_unknowns();
+      watch_reset_pulse();
       watch_reset_end();
       watch_snoop_inputs();
       watch_snoop_outputs();
@@ -651,6 +656,28 @@ module snoop_filter_tb;
       if ($isunknown({snp_in_ready, snp_out_valid, upd_credit, upd_link_up})) begin
         fail("a snoop or update control output is unknown");
       end
+    end
+  endfunction
+
+  // A pulse shorter than the stated width may be ignored or taken. It counts as taken once every
+  // snoop port and the update link are low together, and it then ends as any other reset does.
+  function automatic void watch_reset_pulse();
+    if (!pulse_pending) begin
+      return;
+    end
+    if (snp_in_ready === '0 && upd_link_up === 1'b0) begin
+      pulse_pending = 0;
+      core_reset_active = 1;
+      reset_assert_cycle = pulse_cycle;
+      apb_performed = 0;
+      update_load_seen = 0;
+      first_sweep_seen = 0;
+      model.core_reset_asserted(pulse_cycle);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        first_ready_pending[port] = 1;
+      end
+    end else if (cycle > pulse_cycle + 8) begin
+      pulse_pending = 0;
     end
   endfunction
 
@@ -1716,6 +1743,84 @@ module snoop_filter_tb;
       apb_write_ok(EPOCH_INTERVAL_OFFSET, 32'd256);
     endtask
 
+    // A pulse on core_rst_n across one clock edge, while every slice looks up a line in every cycle
+    // and every agent has answered clean-miss for each of those lines. A taken pulse clears the
+    // tables' contents from use until the first sweep has ended, so no snoop accepted after it
+    // may skip, whatever the slices had in flight when it reached them. After the pulse all ports
+    // share one slice, so a port's next snoop often waits at the head for its result, and each
+    // port sends more snoops than the tracker holds, which uses every sequence number.
+    task automatic reset_pulse_in_flight(input string what);
+      localparam int SNOOPS_AFTER = 34;
+      longint release_cycle;
+      longint start [NUM_PORTS];
+      longint limit;
+      bit lacking;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int agent = 0; agent < NUM_AGENTS; agent++) begin
+          update_request entry;
+          entry.line = hot_lines[slice];
+          entry.fill = 0;
+          update_queue[agent].push_back(entry);
+        end
+      end
+      wait_credits(200, what);
+      wait_cycles(SETTLE_CYCLES + 4);
+
+      // Lookups of those lines in every slice and cycle
+      snoop_hot_percent = 100;
+      snoop_hot_count = NUM_SLICES;
+      snoop_pattern = SNOOPS_ALL_SLICES;
+      wait_cycles(20);
+
+      // Pulse
+      @(negedge core_clk);
+      core_rst_n = 0;
+      pulse_cycle = cycle + 1;
+      pulse_pending = 1;
+      @(negedge core_clk);
+      core_rst_n = 1;
+      release_cycle = cycle;
+      snoop_slice = 0;
+      snoop_pattern = SNOOPS_ONE_SLICE;
+      while (pulse_pending) begin
+        step();
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        start[port] = delivered[port];
+      end
+      if (core_reset_active) begin
+        hold_updates_after_fall();
+        fork
+          first_access_after_core_reset(what);
+          wait_link_up(release_cycle);
+        join
+        check_link_restart(release_cycle, what);
+        update_hold = 0;
+        check_first_snoops(what);
+      end else begin
+        $display("%s: the pulse was ignored", what);
+      end
+      limit = cycle + 400;
+      lacking = 1;
+      while (lacking && cycle < limit) begin
+        step();
+        lacking = 0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          lacking |= delivered[port] - start[port] < SNOOPS_AFTER;
+        end
+      end
+      if (lacking) begin
+        fail($sformatf("%s: the ports did not deliver %0d snoops each within 400 cycles", what, SNOOPS_AFTER));
+      end
+      snoop_pattern = SNOOPS_OFF;
+      snoop_hot_percent = 50;
+      snoop_hot_count = HOT_LINES;
+      drain(200, what);
+      wait_first_sweep();
+      expect_skip(2, hot_lines[7], 5, 3, {what, ", after the first sweep"});
+      apb_write_ok(EPOCH_INTERVAL_OFFSET, 32'd256);
+    endtask
+
     // A core reset of ten cycles after an odd number of accesses whose last one is a write, so
     // the bridge holds that write and its request toggle is 1. The reset returns the register,
     // and no read after it may show the old write again.
@@ -2069,6 +2174,9 @@ module snoop_filter_tb;
       wait_first_sweep();
       expect_skip(3, hot_lines[6], 0, 1, "after short core reset");
       skips_during_sweep("skips during the sweep after the short core reset");
+
+      // One-cycle pulse with lookups in flight
+      reset_pulse_in_flight("one-cycle core reset pulse with lookups in flight");
 
       // Ten-cycle resets behind a held write, at four phases against apb_clk
       snoop_hot_percent = 50;
