@@ -1,8 +1,8 @@
 .PHONY: top-eco top-eco-run
 
 # ECO
-# Closure on the routed database (flow/snoop_filter/eco.tcl): the grid's stack pads and mesh, then
-# slew, setup and hold repair with the changed nets routed again. Its results form the variant
+# Closure on the routed database (flow/snoop_filter/eco.tcl): slew, setup and hold repair on the
+# extracted wires, with only the changed nets routed again. Its results form the variant
 # "eco", which the final report and the GDS merge then finish. top-eco-run starts from the routed
 # top in TOP_ECO_SOURCE without rebuilding it, and runs again whenever the content of its scripts,
 # the routed top, its parasitics or the partition's abstract changes.

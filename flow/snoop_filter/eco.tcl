@@ -2,13 +2,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # ROUTED TOP
-# The database keeps its global routing guides, so that detailed routing leaves the unchanged nets
-# as they are.
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 set block [ord::get_db_block]
+
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -78,6 +77,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 # CHANGED NETS
 set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -90,6 +90,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend changed_nets $net
   incr changed
 }
 set new_cells 0
@@ -100,11 +101,21 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $new_cells new cells, $changed nets to route again"
 
-# GLOBAL ROUTING
-# The global router leaves nets that keep their wires alone, so only the changed nets get guides.
-# It runs under the flow's own layer settings and blockages.
+# GLOBAL ROUTING OF THE CHANGED NETS
+# The global router starts from the routed top under the flow's own layer settings and blockages.
+# It runs after repair, since a router that follows repair's moves stops on this database
+# (GRT-0703), and each changed net is reconnected once it runs, so that only those nets get new
+# guides. Detailed routing then leaves every other net's wires as they are.
 source $::env(PROJECT_FLOW_DIR)/global_route.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+global_route -start_incremental
+foreach net $changed_nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 source $::env(PROJECT_FLOW_DIR)/global_route_end.tcl
 
 # DETAILED ROUTING

@@ -5,6 +5,8 @@ TOP_SLICE_GDS ?= build/filter_slice/results/asap7/filter_slice/base/6_final.gds
 TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 14
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
+TOP_SLICE_VIEWS = filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib \
+	filter_slice_slow.clock filter_slice_fast.clock
 
 # ORFS runs one job at a time (its floorplan rules race under -j) from the project root, so that the flow SDC finds the mode SDCs by relative path.
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
@@ -29,7 +31,7 @@ TOP_STAGE_INPUTS = \
 		rtl/sf_tracker_ram.sv rtl/sf_sync_2ff.sv rtl/sf_reset_sync.sv rtl/sf_clock_gate.sv \
 		constraints/snoop_filter/flow.sdc constraints/snoop_filter/func.sdc \
 		flow/snoop_filter/config.mk flow/snoop_filter/flow.mk \
-		$(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib)) \
+		$(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS))) \
 	2_floorplan=$(subst $(eval) ,$(comma),$(addprefix flow/snoop_filter/,m7_reserve.tcl floorplan.tcl pins.tcl \
 		keepouts.tcl pdn.tcl partition_straps.tcl post_pdn.tcl grid_mesh.tcl) flow/common/scan_swap.tcl) \
 	3_place=flow/snoop_filter/scan_stitch.tcl,flow/snoop_filter/place_repair.tcl \
@@ -40,11 +42,11 @@ TOP_STAGE_INPUTS = \
 
 # SLICE VIEWS
 # The top reads the slice's abstract, which the slice flow writes.
-$(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib):
+$(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS)):
 	$(MAKE) --no-print-directory slice-abstract
 
 # STAGES
-top-synth: $(addprefix $(TOP_SLICE_ABSTRACT)/,filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib)
+top-synth: $(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS))
 	tclsh flow/common/stage_sums.tcl $(TOP_BUILD) asap7 snoop_filter $(TOP_STAGE_INPUTS)
 	$(TOP_FLOW) synth
 

@@ -99,8 +99,10 @@ puts "Global routing blockages: [llength $::routing_blockages]"
 
 # REPAIR MARGINS
 # Routing read the setup of the long port wires about 20 ps worse than global routing did, and
-# their slew up to 20% higher (signoff_top_1), so the repair after global routing keeps that much
-# in hand.
-set ::env(SETUP_SLACK_MARGIN) 20
+# their slew up to 20% higher (signoff_top_1). With a 20 ps margin, the worst path of top_route_2
+# lost 25.5 ps between this repair (+20.1 ps) and sign-off (-5.4 ps), so the setup margin covers
+# that loss with 10 ps to spare. The slew misses left after routing go to the ECO stage, which
+# repairs them on the extracted wires.
+set ::env(SETUP_SLACK_MARGIN) 35
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10

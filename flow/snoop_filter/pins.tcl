@@ -65,7 +65,9 @@ proc alternate {names first} {
 }
 
 # Free M7 positions (dbu) from FROM to TO, every STEP free tracks. A track is free when it lies in
-# a gap of the NoC reservation that carries no M9 strap. The power grid puts its M9 straps in gaps
+# a gap of the NoC reservation that carries no M9 strap, and is not the gap's first or last track:
+# a pin there stands closer to the full-height blockage than the wide-metal spacing allows, and
+# the router spent 18 of top_route_2's 25 passes on those pins. The power grid puts its M9 straps in gaps
 # 1 and 2 of every four (pdn.tcl), and over the partitions their via stacks to M6 cover most of those
 # gaps' M7 every 5.4 um, so a wire to a north or south pin could not cross a partition there.
 proc free_m7_tracks {from to step} {
@@ -77,12 +79,14 @@ proc free_m7_tracks {from to step} {
     }
   }
   set reserved [lsort -integer -index 0 $reserved]
-  set half_width [expr {[[[ord::get_db_tech] findLayer M7] getWidth] / 2}]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set half_width [expr {[$m7 getWidth] / 2}]
+  set pitch [lindex [[[ord::get_db_block] findTrackGrid $m7] getGridPatternX 0] 2]
   set free {}
   foreach position [tracks M7 X $from $to 1] {
     for {set gap 0} {$gap < [llength $reserved] - 1} {incr gap} {
-      set left [lindex $reserved $gap 1]
-      set right [lindex $reserved [expr {$gap + 1}] 0]
+      set left [expr {[lindex $reserved $gap 1] + $pitch}]
+      set right [expr {[lindex $reserved [expr {$gap + 1}] 0] - $pitch}]
       if {$position - $half_width >= $left && $position + $half_width <= $right} {
         if {$gap % 4 == 0 || $gap % 4 == 3} {
           lappend free $position
@@ -159,7 +163,7 @@ set group_centres {}
 foreach um {36.0 100.0 164.0 228.0} {
   lappend group_centres [expr {round($um * $micron)}]
 }
-set group_span [expr {round(20.0 * $micron)}]
+set group_span [expr {round(24.0 * $micron)}]
 
 # CPU updates 0 to 3, from west to east
 foreach agent {0 1 2 3} centre $group_centres {

@@ -5,20 +5,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PARTITION TREE
-# The partition's registers are clocked at its pin's arrival plus its own tree, which its Liberty
-# views give as the clock tree path.
-proc ::clock_tree_path {liberty} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
-  if {![regexp $pattern $text -> delay]} {
-    error "$liberty has no max_clock_tree_path on its clock pin"
+# The partition's registers are clocked at its pin's arrival plus its own tree. The mean of its
+# registers' arrivals, late at SS and early at FF, is written beside its timing views
+# (flow/filter_slice/write_abstract.tcl); the views' clock tree path gives only the latest.
+proc ::partition_latency {file field} {
+  if {![file isfile $file]} {
+    error "$file is missing: write the partition's views again"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp "$field (\[0-9.\]+)" $text -> delay]} {
+    error "$file has no $field latency"
   }
   return $delay
 }
-set slow_tree [::clock_tree_path $::env(SLICE_ABSTRACT)/filter_slice_slow.lib]
-set fast_tree [::clock_tree_path $::env(SLICE_ABSTRACT)/filter_slice_fast.lib]
+set slow_tree [::partition_latency $::env(SLICE_ABSTRACT)/filter_slice_slow.clock late]
+set fast_tree [::partition_latency $::env(SLICE_ABSTRACT)/filter_slice_fast.clock early]
 
 # Clock port that reaches NET through buffers, or "" behind a clock gate or other logic.
 proc ::clock_port_of_net {net} {
@@ -84,12 +87,15 @@ puts [format "Partition clocks: top registers' mean core_clk arrival %.1f ps (sl
 # TAPS
 # A partition's pin can hang on the output of any buffer of the core_clk tree ahead of the clock
 # gates. The port's net itself is no tap: its driver is weak, and every wire on it would make the
-# whole tree later. Each tap is {name net x y output_pin} with the place in dbu.
+# whole tree later. The partitions' own branch buffers are no taps either. Each tap is
+# {name net x y output_pin} with the place in dbu.
 proc ::core_clock_taps {} {
   set block [ord::get_db_block]
   set taps {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *_clock_buffer $name]
+        || [string match *_clock_repeater_* $name]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -97,7 +103,7 @@ proc ::core_clock_taps {} {
       continue
     }
     lassign [$inst getLocation] x y
-    lappend taps [list [$inst getName] $output $x $y [$inst getName]/Y]
+    lappend taps [list $name $output $x $y $name/Y]
   }
   return $taps
 }
@@ -106,32 +112,71 @@ proc ::tap_distance {tap x y} {
   return [expr {(abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Each pin's buffer stands beside the pin when the tap is within 40 um of it, else halfway, so that
-# no tap drives a long wire alone and no buffer drives one to a distant pin.
-proc ::hang {buffer tap x y} {
-  lassign $tap name net tap_x tap_y
-  set share [expr {[::tap_distance $tap $x $y] < 40.0 ? 1.0 : 0.5}]
+# BRANCHES
+# A branch is a chain of BUFx12 from its tap to the partition's pin, one buffer for every 40 um
+# or part of it, the last beside the pin. A single buffer driving a long wire would make the branch
+# mostly wire delay, which does not shrink at the fast corner as the cells of the top's tree and
+# of the partition's own tree do, and the partition would then run late at FF.
+proc ::branch_stages {distance} {
+  return [expr {max(1, int(ceil($distance / 40.0)))}]
+}
+
+proc ::hang {inst_name tap x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  foreach repeater [dict get $::branches $inst_name repeaters] {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  set buffer [dict get $::branches $inst_name buffer]
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  $buffer setLocation [expr {round($tap_x + $share * ($x - $tap_x))}] [expr {round($tap_y + $share * ($y - $tap_y))}]
-  $buffer setPlacementStatus PLACED
-  $input connect $net
+  lassign $tap name net tap_x tap_y
+  set stages [::branch_stages [::tap_distance $tap $x $y]]
+  set repeaters {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set place_x [expr {round($tap_x + $share * ($x - $tap_x))}]
+    set place_y [expr {round($tap_y + $share * ($y - $tap_y))}]
+    if {$stage == $stages} {
+      set cell $buffer
+    } else {
+      set cell [odb::dbInst_create $block $master "${inst_name}_clock_repeater_$stage"]
+      set output [odb::dbNet_create $block "${inst_name}_clock_branch_$stage"]
+      $output setSigType CLOCK
+      [$cell findITerm Y] connect $output
+      lappend repeaters $cell
+    }
+    $cell setLocation $place_x $place_y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    if {$stage < $stages} {
+      set net [[$cell findITerm Y] getNet]
+    }
+  }
+  dict set ::branches $inst_name repeaters $repeaters
+  return $stages
 }
 
 # HANGING THE PARTITIONS
-# All four pins are hung and timed together, since each one loads the tree a little. A first guess
-# of 25 ps and 0.3 ps/um for the buffer and its wires picks the taps, and each later round moves a
-# partition whose registers are more than 8 ps from the top's mean to the tap that its measured
-# branch delay calls for. The east partitions' pins are about 165 um from the tree's root, and a
-# branch that long cannot reach them as early as the top's registers less the partitions' own
-# tree. When a partition is late on the root's own output, a delay buffer therefore goes between
-# the root and the top's tree, and the partitions stay ahead of it.
+# All four pins are hung and timed together, since each one loads the tree a little. A partition's
+# registers are in step with the top's when its pin's arrival plus its own tree equals the top
+# registers' mean arrival, at the slow corner and at the fast one. Both corners count in every
+# choice of tap: the partition's tree and the top's do not scale alike from SS to FF, so a tap
+# chosen at SS alone left the partitions' registers 32 to 58 ps late at FF (top_route_2). Each
+# round moves a partition whose registers are more than 10 ps from the top's mean at either
+# corner to the tap that its measured branch delay calls for, which puts the miss of the two
+# corners either side of zero. The east partitions' pins are about 165 um from the tree's root,
+# and a branch that long cannot reach them as early as the top's registers less the partitions'
+# own tree. When a partition is late on the root's own output, a delay buffer therefore goes
+# between the root and the top's tree, and the partitions stay ahead of it.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set root [lindex [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {$iterm getInst}] 0]
 set root_net [[$root findITerm Y] getNet]
-set partitions {}
+set ::branches {}
 foreach entry $::partition_clock_pins {
   set inst_name [lindex $entry 0]
   set pin [[$block findInst $inst_name] findITerm core_clk]
@@ -141,61 +186,83 @@ foreach entry $::partition_clock_pins {
   [$buffer findITerm Y] connect $pin_net
   $pin connect $pin_net
   lassign [$pin getAvgXY] - pin_x pin_y
-  dict set partitions $inst_name [dict create buffer $buffer x $pin_x y $pin_y delay {} tap {} offset 0.0]
+  dict set ::branches $inst_name [dict create buffer $buffer repeaters {} x $pin_x y $pin_y \
+    tap {} stages 0 stage_slow 28.0 stage_fast 16.0 slow_offset 0.0 fast_offset 0.0 placed 0]
+}
+
+proc ::partition_offsets {slow_tree fast_tree} {
+  lassign [::register_means] slow_mean fast_mean
+  dict for {inst_name branch} $::branches {
+    set pin [get_pins $inst_name/core_clk]
+    dict set ::branches $inst_name slow_offset [expr {[get_property $pin arrival_max_rise] + $slow_tree - $slow_mean}]
+    dict set ::branches $inst_name fast_offset [expr {[get_property $pin arrival_min_rise] + $fast_tree - $fast_mean}]
+  }
+  return [list $slow_mean $fast_mean]
+}
+
+proc ::worst_offset {branch} {
+  return [expr {max(abs([dict get $branch slow_offset]), abs([dict get $branch fast_offset]))}]
 }
 
 set delays 0
-for {set round 0} {$round < 6} {incr round} {
+set last_summary {}
+for {set round 0} {$round < 10} {incr round} {
+  lassign [::register_means] slow_mean fast_mean
+  set slow_target [expr {$slow_mean - $slow_tree}]
+  set fast_target [expr {$fast_mean - $fast_tree}]
   set taps [::core_clock_taps]
-  dict for {inst_name partition} $partitions {
-    set delay [dict get $partition delay]
-    if {$delay ne "" && abs([dict get $partition offset]) <= 8.0} {
+  dict for {inst_name branch} $::branches {
+    if {[dict get $branch placed] && [::worst_offset $branch] <= 10.0} {
       continue
     }
     set choice ""
     foreach tap $taps {
-      set arrival [get_property [get_pins [lindex $tap 4]] arrival_max_rise]
-      set distance [::tap_distance $tap [dict get $partition x] [dict get $partition y]]
-      set guess [expr {$delay eq "" ? 25.0 + 0.3 * $distance : $delay + 0.3 * ($distance - [dict get $partition distance])}]
-      set error [expr {abs($arrival + $guess - $target)}]
+      set stages [::branch_stages [::tap_distance $tap [dict get $branch x] [dict get $branch y]]]
+      set slow_guess [expr {[get_property [get_pins [lindex $tap 4]] arrival_max_rise] + $stages * [dict get $branch stage_slow]}]
+      set fast_guess [expr {[get_property [get_pins [lindex $tap 4]] arrival_min_rise] + $stages * [dict get $branch stage_fast]}]
+      set error [expr {max(abs($slow_guess - $slow_target), abs($fast_guess - $fast_target))}]
       if {$choice eq "" || $error < [lindex $choice 1]} {
         set choice [list $tap $error]
       }
     }
-    ::hang [dict get $partition buffer] [lindex $choice 0] [dict get $partition x] [dict get $partition y]
-    dict set partitions $inst_name tap [lindex $choice 0]
+    set tap [lindex $choice 0]
+    set stages [::hang $inst_name $tap [dict get $branch x] [dict get $branch y]]
+    dict set ::branches $inst_name tap $tap
+    dict set ::branches $inst_name stages $stages
+    dict set ::branches $inst_name placed 1
   }
 
   estimate_parasitics -placement
-  lassign [::register_means] slow_mean fast_mean
-  set target [expr {$slow_mean - $slow_tree}]
+  ::partition_offsets $slow_tree $fast_tree
   set worst 0.0
   set summary {}
-  dict for {inst_name partition} $partitions {
-    set tap [dict get $partition tap]
-    set pin_arrival [get_property [get_pins $inst_name/core_clk] arrival_max_rise]
-    set offset [expr {$pin_arrival - $target}]
-    dict set partitions $inst_name delay [expr {$pin_arrival - [get_property [get_pins [lindex $tap 4]] arrival_max_rise]}]
-    dict set partitions $inst_name distance [::tap_distance $tap [dict get $partition x] [dict get $partition y]]
-    dict set partitions $inst_name offset $offset
-    lappend summary [format "%s on %s %+.1f ps" $inst_name [lindex $tap 0] $offset]
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
+  dict for {inst_name branch} $::branches {
+    set tap [dict get $branch tap]
+    set pin [get_pins $inst_name/core_clk]
+    set stages [dict get $branch stages]
+    dict set ::branches $inst_name stage_slow [expr {([get_property $pin arrival_max_rise]
+      - [get_property [get_pins [lindex $tap 4]] arrival_max_rise]) / $stages}]
+    dict set ::branches $inst_name stage_fast [expr {([get_property $pin arrival_min_rise]
+      - [get_property [get_pins [lindex $tap 4]] arrival_min_rise]) / $stages}]
+    lappend summary [format "%s on %s, %d stages, %+.1f ps (slow) %+.1f ps (fast)" $inst_name [lindex $tap 0] \
+      $stages [dict get $branch slow_offset] [dict get $branch fast_offset]]
+    set worst [expr {max($worst, [::worst_offset $branch])}]
   }
-  puts "Partition clocks, round $round: [join $summary {, }]"
-  if {abs($worst) <= 8.0} {
+  puts "Partition clocks, round $round: [join $summary {; }]"
+  if {$worst <= 10.0 || $summary eq $last_summary} {
     break
   }
+  set last_summary $summary
 
   # A partition late on the root's output needs the top's tree later.
   set late_on_root 0
-  dict for {inst_name partition} $partitions {
-    if {[dict get $partition offset] > 8.0 && [lindex [dict get $partition tap] 1] eq $root_net} {
+  dict for {inst_name branch} $::branches {
+    set middle [expr {([dict get $branch slow_offset] + [dict get $branch fast_offset]) / 2.0}]
+    if {$middle > 10.0 && [lindex [dict get $branch tap] 1] eq $root_net} {
       set late_on_root 1
     }
   }
-  if {$late_on_root && $delays < 3} {
+  if {$late_on_root && $delays < 8} {
     set delay_buffer [odb::dbInst_create $block $buffer_master "partition_balance_delay_$delays"]
     lassign [$root getLocation] x y
     $delay_buffer setLocation $x $y
@@ -203,7 +270,8 @@ for {set round 0} {$round < 6} {incr round} {
     set tree_net [odb::dbNet_create $block "partition_balance_net_$delays"]
     $tree_net setSigType CLOCK
     foreach iterm [$root_net getITerms] {
-      if {![$iterm isOutputSignal] && ![string match *_clock_buffer [[$iterm getInst] getName]]} {
+      set owner [[$iterm getInst] getName]
+      if {![$iterm isOutputSignal] && ![string match *_clock_buffer $owner] && ![string match *_clock_repeater_* $owner]} {
         $iterm disconnect
         $iterm connect $tree_net
       }
@@ -213,36 +281,47 @@ for {set round 0} {$round < 6} {incr round} {
     incr delays
     puts "Partition clocks: delay buffer $delays put between [$root getName] and the top's tree"
     estimate_parasitics -placement
-    lassign [::register_means] slow_mean fast_mean
-    set target [expr {$slow_mean - $slow_tree}]
-    dict for {inst_name partition} $partitions {
-      dict set partitions $inst_name offset [expr {[get_property [get_pins $inst_name/core_clk] arrival_max_rise] - $target}]
-    }
+    ::partition_offsets $slow_tree $fast_tree
   }
 }
-dict for {inst_name partition} $partitions {
-  puts "Post-CTS: $inst_name/core_clk on ${inst_name}_core_clk, its buffer fed from [lindex [dict get $partition tap] 0]"
+# TRIM
+# A buffer or a tap moves a partition by about 28 ps at SS and 15 ps at FF, so the first buffer of
+# each branch then takes the size that leaves its registers nearest the top's at both corners.
+::partition_offsets $slow_tree $fast_tree
+set trim_masters {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+dict for {inst_name branch} $::branches {
+  set first [lindex [concat [dict get $branch repeaters] [list [dict get $branch buffer]]] 0]
+  set best [list [[$first getMaster] getName] [::worst_offset $branch]]
+  foreach name [lrange $trim_masters 1 end] {
+    $first swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    ::partition_offsets $slow_tree $fast_tree
+    set worst [::worst_offset [dict get $::branches $inst_name]]
+    if {$worst < [lindex $best 1]} {
+      set best [list $name $worst]
+    }
+  }
+  $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  puts [format "Partition clocks: %s branch starts with %s, %.1f ps from the top's mean" $inst_name {*}$best]
+}
+
+dict for {inst_name branch} $::branches {
+  puts "Post-CTS: $inst_name/core_clk on ${inst_name}_core_clk, [dict get $branch stages] buffers from [lindex [dict get $branch tap] 0]"
 }
 global_connect
 estimate_parasitics -placement
 
-# The fast corner follows from the slow one's choice and is reported only.
-lassign [::register_means] slow_mean fast_mean
+lassign [::partition_offsets $slow_tree $fast_tree] slow_mean fast_mean
 set worst 0.0
-foreach entry $::partition_clock_pins {
-  set inst_name [lindex $entry 0]
-  set pin [get_pins $inst_name/core_clk]
-  set slow_offset [expr {[get_property $pin arrival_max_rise] + $slow_tree - $slow_mean}]
-  set fast_offset [expr {[get_property $pin arrival_min_rise] + $fast_tree - $fast_mean}]
+dict for {inst_name branch} $::branches {
   puts [format "Partition clocks: %s registers %+.1f ps (slow) and %+.1f ps (fast) from the top's mean\
-    of %.1f and %.1f ps" $inst_name $slow_offset $fast_offset $slow_mean $fast_mean]
-  if {abs($slow_offset) > abs($worst)} {
-    set worst $slow_offset
-  }
+    of %.1f and %.1f ps" $inst_name [dict get $branch slow_offset] [dict get $branch fast_offset] $slow_mean $fast_mean]
+  set worst [expr {max($worst, [::worst_offset $branch])}]
 }
-if {abs($worst) > $::env(PARTITION_CLOCK_LIMIT)} {
-  error [format "a partition's registers are %+.1f ps from the top's mean at the slow corner, over the\
-    %.1f ps limit" $worst $::env(PARTITION_CLOCK_LIMIT)]
+if {$worst > $::env(PARTITION_CLOCK_LIMIT)} {
+  error [format "a partition's registers are %.1f ps from the top's mean, over the %.1f ps limit" \
+    $worst $::env(PARTITION_CLOCK_LIMIT)]
 }
 
 # DELAY CELLS FOR HOLD
