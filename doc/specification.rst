@@ -755,13 +755,232 @@ in pairs every 12.288 um) and the straps between them meet the mesh through M8 t
 the M7 between the stacks stays free over the partitions (``flow/snoop_filter/grid_mesh.tcl``). The deck
 allows M6 at most 0.64 um high and M7 at most 0.64 um wide, so each stack's via arrays are split into
 groups of at most four cuts with a cut position left empty between them. Each tracker SRAM gets M5
-straps of its own every 1.536 um across its M4 supply pins, with stacks to the M8 straps above it,
+straps of its own, VDD every 0.768 um, across its M4 supply pins, with stacks to the M8 straps above it,
 since the spine's M5 pairs stand 6.144 um apart and only one or two of them cross an SRAM. The spine's
 M5 straps are 0.216 um wide.
 
+M7 track use
+~~~~~~~~~~~~
+
+M7 is the top's highest signal layer. Its tracks are vertical and 0.064 um apart, 4,625 of them from
+x = 0.016 um. Three things take them: the blockages of the NoC reservation, the top's signal wires,
+and the M7 pads of the via stacks. Over the partitions the stacks join the M9 straps to the partitions'
+M6 supply pins, and in the spine they join the M5 straps to M8.
+
+We count the tracks over each partition outline and over the spine. The spine is taken here as the
+band of the core between the two partition rows (y from 154.12 to 218.12 um), so the channel between
+the partition columns and the margins belong to no region. A track belongs to a region when its centre
+line lies within the region's x extent, which takes in the track on the west edge of each partition.
+Within a region a track is counted as
+
+- reserved, when its wire lies inside a blockage of the reservation
+- signal, when a routed M7 segment or via of a signal net overlaps its wire
+- pads, when the M7 enclosure of a VDD or VSS stack via overlaps its wire
+- both, when it is signal and pads
+- free, when it is none of these over the region's whole height
+
+A free track beside a pad would pass the pad closer than the 0.072 um that M7 needs next to wide
+metal, so it cannot carry a wire past the pad. A stack column is an M9 strap position with pads below it
+in the region. The straps counted are the M9 straps whose centre line lies in the region, and the
+tracks per column are those that one column's pads overlap, most often and as a range.
+
+The counts are from the routed top of run top_route_2 (its ``6_final.odb``), and the tables are
+generated from that database by ``scripts/count_m7_tracks.tcl`` (``M7_TRACKS_FORMAT=rst``).
+
+.. list-table:: M7 tracks by region and use
+   :header-rows: 1
+
+   * - region
+     - tracks
+     - reserved
+     - signal
+     - pads
+     - both
+     - free
+     - free beside a pad
+     - stack columns
+     - VDD straps
+     - VSS straps
+     - tracks per column
+   * - u_slice0
+     - 2188
+     - 722
+     - 73
+     - 411
+     - 2
+     - 984
+     - 136
+     - 24
+     - 23
+     - 23
+     - 18 (5 to 18)
+   * - u_slice1
+     - 2188
+     - 723
+     - 68
+     - 407
+     - 3
+     - 993
+     - 137
+     - 24
+     - 23
+     - 23
+     - 18 (3 to 18)
+   * - u_slice2
+     - 2188
+     - 722
+     - 73
+     - 411
+     - 0
+     - 982
+     - 139
+     - 24
+     - 23
+     - 23
+     - 18 (5 to 18)
+   * - u_slice3
+     - 2188
+     - 723
+     - 52
+     - 407
+     - 0
+     - 1006
+     - 139
+     - 24
+     - 23
+     - 23
+     - 18 (3 to 18)
+   * - spine
+     - 4557
+     - 1520
+     - 652
+     - 342
+     - 137
+     - 2180
+     - 108
+     - 52
+     - 47
+     - 47
+     - 6 (3 to 20)
+
+Over each partition 24 of the 46 M9 straps have stacks, every other strap of each rail. A full
+column has three pad groups, each four cuts wide, across the 2.0 um strap. The groups overlap 18
+tracks, and with the spacing they close 24, since only the middle track of each of the two gaps
+between groups is far enough from both pads. The narrower columns stand at the partitions' east and
+west edges. In the spine a column overlaps 6 tracks, and up to 20 over the tracker SRAMs, whose own
+straps also get stacks.
+
+Adding stacks under every M9 strap over a partition was estimated by giving each strap without stacks
+the partition's most common column, moved to that strap. Every strap centre lies midway between two
+tracks, so the moved column takes the same number of tracks. The last two columns count the tracks
+clear of the reservation, the signals and the spacing of every pad, before and after the stacks are
+added. The spine has no such estimate, since its stacks end at M8.
+
+.. list-table:: Stacks under every M9 strap over the partitions
+   :header-rows: 1
+
+   * - region
+     - straps without stacks
+     - tracks under their pads
+     - of them free
+     - of them with signals
+     - clear of pads now
+     - clear of pads after
+   * - u_slice0
+     - 22
+     - 396
+     - 360
+     - 36
+     - 848
+     - 366
+   * - u_slice1
+     - 22
+     - 396
+     - 363
+     - 33
+     - 856
+     - 372
+   * - u_slice2
+     - 22
+     - 396
+     - 354
+     - 42
+     - 843
+     - 368
+   * - u_slice3
+     - 22
+     - 396
+     - 364
+     - 32
+     - 867
+     - 377
+
+Stacks under every M9 strap would add 22 columns over each partition. Their pads would overlap 396
+more tracks, and the signal wires on 32 to 42 of them would have to move. The clear tracks would
+fall from about 850 to about 370 per partition, which is still five times or more the 52 to 73
+tracks that the top's signals use over a partition.
+
+Static drop
+~~~~~~~~~~~
+
 The requirements allow a static drop of 2% per rail. The drops of the two levels add, so we give
-0.6% to the partition and 1.4% to the top. The analysis uses 2.0 mW for each 256x64 SRAM and 1.2 mW for
-each 64x64 SRAM.
+0.6% to the partition and 1.4% to the top. Both are read at the typical corner under the bench's
+sustained workload, the top fed at the assumed bumps (*Snoop filter integration notes*, section
+"Power"): a 40 um array from (20, 20) um, VDD and VSS alternating, each bump feeding the M9 straps of
+its rail under its 16 um pad.
+
+Sign-off's solver takes a hardened partition as one load on one node near its centre (73.97,
+293.00 um for u_slice2), so in the top's analysis each partition's whole current, 82 to 84 mA on VDD,
+crosses the top's M9, M8, M7 and M6 to that node, although about 320 stacks of each rail carry it into
+the partition. Solving top_route_2's grid again with each layer's resistance set to zero in turn shows
+where the 18.2 mV of that reading lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resistance set to zero
+     - worst VDD drop (mV)
+     - share of the 18.2 mV
+   * - none (the solver's model, our solve)
+     - 18.2
+     -
+   * - M9
+     - 13.3
+     - 4.9
+   * - M8
+     - 11.8
+     - 6.4
+   * - M7 and M6
+     - 10.3
+     - 7.9
+   * - V6 to V8
+     - 15.9
+     - 2.3
+   * - M1 to M5 and their vias
+     - 18.0
+     - 0.2
+
+Almost half of it is the current converging on the one node through the top's M6 and M7 within the
+partition's outline, which in the layout the partition's own grid spreads over its stacks. We therefore
+also solve the top with each partition cut into 8 x 8 tiles (``scripts/check_ir_spread.tcl``, make
+target ``check-ir-spread``). Each tile draws the share of the partition's power that the partition's own
+placement and sign-off power put there (up to 3.8% in a tile of the table SRAMs at the far corners).
+The partition's own grid, which also carries current between tiles, is left out, so the reading errs
+high. On top_route_2 this reads 1.23% on VDD and 1.98% on VSS (1.29% and 1.96% with 16 x 16 tiles), and the
+same solve with each partition whole reads 2.46% on VDD, against sign-off's 2.59%.
+
+The worst VSS drop of the tiled solve lies in the partitions' corner tiles along the north edge (u_slice3
+at 282.7, 360.1 um). The bump array's last row is at 340 um and its last column at 260 um, so the strip
+above 340 um and the one east of 260 um have no bump, and that corner is 40 to 60 um from the nearest VSS
+bumps. M8 and M9 are at the deck's widest (2.0 um) with the rails alternating every 3.072 um, so the
+mesh has no width left to add there.
+
+Stacks under every M9 strap were tried on top_route_2's database (each strap without stacks given a copy
+of its rail's column). They lower the solver's reading to 1.75% on VDD and 1.43% on VSS, and the tiled
+one to 1.23% and 1.64%, so VSS still misses at the corner. The added columns would stand in the gaps of
+the M7 reservation that carry the north and south pins and their wires across the partitions (see the
+tables above: enough tracks stay clear, but not the ones the pins use now), so they would also move
+those pins. We have not made that change.
 
 Revision B
 ~~~~~~~~~~

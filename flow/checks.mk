@@ -16,12 +16,12 @@ CHECK_TOP_SIGNOFF ?= build/signoff/snoop_filter/report.json
 CHECK_RTL ?= rtl
 
 .PHONY: check-own check-four-state check-top-utilization check-channels check-slvt check-m7 \
-	check-clock-tree check-ir-sum check-cell-counts
+	check-clock-tree check-ir-sum check-ir-spread check-m4-pads check-cell-counts
 
 # Every check runs, and the target fails if any of them failed.
 check-own:
 	$(MAKE) --no-print-directory -k check-four-state check-top-utilization check-channels \
-		check-slvt check-m7 check-clock-tree check-ir-sum check-cell-counts
+		check-slvt check-m7 check-clock-tree check-ir-sum check-ir-spread check-m4-pads check-cell-counts
 
 # FOUR-STATE RESET
 # The kit ships Verilog models of its RVT cells only, so the ICG model is renamed to the LVT
@@ -94,6 +94,44 @@ check-clock-tree:
 check-ir-sum:
 	CHECK_SLICE_REPORT=$(CHECK_SLICE_SIGNOFF) CHECK_TOP_REPORT=$(CHECK_TOP_SIGNOFF) \
 		tclsh scripts/check_ir_sum.tcl
+
+# TOP IR DROP WITH THE PARTITIONS' CURRENT SPREAD
+# Sign-off's analysis takes each partition's whole current at one node near its centre. This check
+# solves the top's grid again with each partition cut into tiles that draw its power where its own
+# placement puts it, along its own top straps, and judges that against the top's limit. The same
+# solve with each partition whole (the point model) is run beside it for comparison, unjudged.
+CHECK_IR_TILES ?= 8
+CHECK_IR_LIMITS ?= signoff/snoop_filter.limits.toml
+CHECK_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+CHECK_IR_SETTINGS = CHECK_DB=$(CHECK_TOP_FINAL) CHECK_POWER=$(dir $(CHECK_TOP_SIGNOFF))power/instances.tsv \
+	CHECK_SLICE_REPORT=$(CHECK_SLICE_SIGNOFF) CHECK_CONFIG=signoff/snoop_filter.toml \
+	CHECK_LIMITS=$(CHECK_IR_LIMITS) CHECK_TILES=$(CHECK_IR_TILES) \
+	CHECK_POWER_MAP=$(CHECKS_WORK)/ir_spread/partition_power_map.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+check-ir-spread:
+	mkdir -p $(CHECKS_WORK)/ir_spread
+	python3 scripts/partition_power_map.py $(CHECK_SLICE_DEF) $(dir $(CHECK_SLICE_SIGNOFF))power/instances.tsv \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(CHECK_IR_TILES) $(CHECKS_WORK)/ir_spread/partition_power_map.txt
+	status=0; \
+	for net in VDD VSS; do \
+		$(CHECK_IR_SETTINGS) CHECK_NET=$$net CHECK_MODEL=point CHECK_OUT=$(CHECKS_WORK)/ir_spread/$${net}_point \
+			$(CHECK_OPENROAD) scripts/check_ir_spread.tcl > $(CHECKS_WORK)/ir_spread/$${net}_point.log 2>&1; \
+		code=$$?; grep "^IR spread check [PF]" $(CHECKS_WORK)/ir_spread/$${net}_point.log || code=1; \
+		test $$code -le 2 -a $$code -ne 1 || status=1; \
+		$(CHECK_IR_SETTINGS) CHECK_NET=$$net CHECK_MODEL=spread CHECK_OUT=$(CHECKS_WORK)/ir_spread/$${net}_spread \
+			$(CHECK_OPENROAD) scripts/check_ir_spread.tcl > $(CHECKS_WORK)/ir_spread/$${net}_spread.log 2>&1 || status=1; \
+		grep "^IR spread check [PF]" $(CHECKS_WORK)/ir_spread/$${net}_spread.log || status=1; \
+	done; \
+	exit $$status
+
+# M4 PADS ON THE PARTITIONS' SRAMS
+# The top's DRC does not draw the supply pins of the SRAMs inside a partition, so the partition's via
+# pads on them read as lone M4 shapes (M4.W.3). Every such marker must lie on one of those pins.
+CHECK_M4_MARKERS ?= $(dir $(CHECK_TOP_SIGNOFF))drc/violations.txt
+
+check-m4-pads:
+	python3 scripts/check_m4_pads.py $(CHECK_M4_MARKERS) $(TOP_FINAL_RESULTS)/6_final.def \
+		$(SLICE_RESULTS)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # BUSY-SLICE FILLS
 # The bench's fill_storm run alone, whose last phase sends one agent's fills all to a slice that

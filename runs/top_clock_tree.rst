@@ -143,3 +143,64 @@ between the root and the top's tree::
 
 Repair met setup (+0.3 ps after 177 endpoints had missed) and hold with the 10 ps margin, with 8,439 hold
 buffers. The rows outside the partitions are 78.5% full.
+
+Balancing at both corners
+-------------------------
+
+Measured on the routed and extracted top_route_2 with both levels' netlists linked (the own clock check,
+midway between each register's early and late arrival), the partitions' registers stood 10.0 to 38.4 ps
+before the top's at SS and from 6.0 ps before to 19.9 ps after them at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top_route_2
+     - SS, partition mean minus top mean
+     - FF
+   * - u_slice0
+     - -17.4 ps
+     - -3.5 ps
+   * - u_slice1
+     - -10.0 ps
+     - +19.9 ps
+   * - u_slice2
+     - -29.5 ps
+     - -6.0 ps
+   * - u_slice3
+     - -38.4 ps
+     - +5.4 ps
+
+Two causes add up. The tree balanced each partition's pin for its latest register, since the views'
+clock tree path gives only that (263.3 ps at SS), while the partition's registers average 239.3 ps at SS
+and 148.9 ps at FF; so every partition's registers sat about 24 ps early at SS and 20 ps at FF on
+average. And each branch was one buffer with up to 80 um of wire on each side, whose wire delay does not
+shrink at FF as the cells of both trees do, so the far partitions drifted late at FF.
+
+The partition's views now carry its registers' mean arrival, late at SS and early at FF
+(``filter_slice_slow.clock`` and ``filter_slice_fast.clock``, from ``flow/filter_slice/write_abstract.tcl``),
+and ``flow/snoop_filter/post_clock_tree.tcl`` balances against it at both corners: each branch is a
+chain of BUFx12 every 40 um, each choice of tap minimizes the larger of the two corners' misses, delay
+buffers go ahead of the top's tree while a partition is late on the root's own output, and the first
+buffer of each branch is then sized (BUFx4f to BUFx24) for the smallest miss at either corner.
+
+Two trials on top_route_2's placement, with the views' latest register still as the partition's
+latency:
+
+- top_cts_trial_1, a buffer every 60 um and at most six delay buffers: the far partitions' misses at
+  SS and FF differ by 40 to 55 ps, and u_slice3 ended at -33.2 ps at SS and +21.9 ps at FF, over the
+  flow's 30 ps stop::
+
+      Error: cts.tcl, 90 a partition's registers are 33.2 ps from the top's mean, over the 30.0 ps limit
+
+- top_cts_trial_2, a buffer every 40 um, up to eight delay buffers and the sized first buffer::
+
+      Partition clocks: u_slice0 branch starts with BUFx4f_ASAP7_75t_L, 19.6 ps from the top's mean
+      Partition clocks: u_slice1 branch starts with BUFx10_ASAP7_75t_L, 23.5 ps from the top's mean
+      Partition clocks: u_slice2 branch starts with BUFx6f_ASAP7_75t_L, 22.8 ps from the top's mean
+      Partition clocks: u_slice3 branch starts with BUFx6f_ASAP7_75t_L, 26.7 ps from the top's mean
+
+  Seven delay buffers went ahead of the top's tree, and its registers' mean rose from 502 to 566 ps at
+  SS. The misses of the two corners still differ by 40 to 45 ps for every partition, which is the
+  partition's own tree: it takes 0.64 of its SS delay at FF, against about 0.5 for the top's buffers,
+  so that 263 ps of it leave about 37 ps that no choice of the top's branch can take back. Centring
+  the two corners' misses about zero is therefore the best the top can do, about +-22 ps.

@@ -20,9 +20,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-# The kit ships the SRAM as LEF only. Its pins are streamed as the SRAM's layout (flow.mk), so that
-# the grid's M4 via pads meet the SRAM's supply bars wherever the partition's GDS is checked.
-export ADDITIONAL_GDS = $(SLICE_SRAM_GDS)
 
 # SYNTHESIS
 # DFFHQx4 is added to DONT_USE_CELLS on make's command line (flow.mk), since the platform

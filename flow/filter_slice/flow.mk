@@ -3,15 +3,12 @@ comma := ,
 SLICE_BUILD ?= build/filter_slice
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/filter_slice/base
 SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/filter_slice/base
-SLICE_SRAM_GDS = $(SLICE_BUILD)/sram/fakeram_256x64.gds
-PYTHON_EXE ?= python3
 
 # ORFS runs one job at a time (its floorplan rules race under -j) from the project root, so that the flow SDC finds the mode SDCs by relative path.
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 SLICE_FLOW = $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/filter_slice/config.mk \
 	WORK_HOME=$(CURDIR)/$(SLICE_BUILD) \
-	SLICE_SRAM_GDS=$(CURDIR)/$(SLICE_SRAM_GDS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-finish slice-check-floorplan slice-timing slice-abstract slice-early slice-clean
@@ -26,7 +23,7 @@ SLICE_STAGE_INPUTS = \
 	3_place=flow/filter_slice/place_repair.tcl,flow/common/scan_stitch.tcl \
 	4_cts=flow/common/pre_cts.tcl,flow/common/post_cts.tcl \
 	5_route= \
-	6_finish=scripts/macro_pin_gds.py
+	6_finish=
 
 # STAGES
 slice-synth:
@@ -48,13 +45,7 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(SLICE_FLOW) route
 
-# SRAM PINS AS LAYOUT
-$(SLICE_SRAM_GDS): scripts/macro_pin_gds.py
-	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/macro_pin_gds.py $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $@
-
-slice-finish: slice-route $(SLICE_SRAM_GDS)
+slice-finish: slice-route
 	$(SLICE_FLOW) finish
 
 # CHECKS
