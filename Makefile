@@ -72,6 +72,7 @@ include flow/snoop_filter/eco.mk
 include flow/snoop_filter/views.mk
 include flow/checks.mk
 include flow/gate.mk
+include flow/pins.mk
 include model/murphi/model.mk
 
 clean:

@@ -105,22 +105,25 @@ puts "ECO: $new_cells new cells, $changed nets to route again"
 # The global router starts from the routed top under the flow's own layer settings and blockages.
 # It runs after repair, since a router that follows repair's moves stops on this database
 # (GRT-0703), and each changed net is reconnected once it runs, so that only those nets get new
-# guides. Detailed routing then leaves every other net's wires as they are.
-source $::env(PROJECT_FLOW_DIR)/global_route.tcl
-global_route -start_incremental
-foreach net $changed_nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+# guides. Detailed routing then leaves every other net's wires as they are. A top that needs no
+# repair is not routed again.
+if {$changed > 0} {
+  source $::env(PROJECT_FLOW_DIR)/global_route.tcl
+  global_route -start_incremental
+  foreach net $changed_nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-source $::env(PROJECT_FLOW_DIR)/global_route_end.tcl
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  source $::env(PROJECT_FLOW_DIR)/global_route_end.tcl
 
-# DETAILED ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1 \
-  -droute_end_iter 64
+  # DETAILED ROUTING
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1 \
+    -droute_end_iter 64
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
