@@ -49,3 +49,17 @@ signoff_top_2,2026-12-24,a561dcb,snoop_filter,sign-off (SIGNOFF FAIL; open: ir 2
 scan_shift_top_route_2,2026-12-24,a561dcb,snoop_filter,scan shift on the routed top (pass),48,45420,,,,,,,,top_route.rst
 flat_timing_top_route_2,2026-12-24,a561dcb,snoop_filter,flat timing at SS and FF (FF hold -0.5 ps),48,45420,12.0,0,-0.5,,,,,top_route.rst
 top_grt_6,2026-12-23,b1a7a34,snoop_filter,global route (routing stopped; slice views of slice_route_3),48,45420,20.1,0,10.0,0,,,,top_route.rst
+top_synth_units,2026-12-24,7620e6f,snoop_filter,synthesis with the hierarchy kept (cells by unit),48,45419,,,,,,,,../doc/specification.rst
+mutants_slice_1,2026-12-24,b881ee5,filter_slice,bench and mutants (27 of 30; 18 of 20 in control),48,25030,,,,,,,,mutants.rst
+mutants_top_1,2026-12-24,b881ee5,snoop_filter,bench and mutants (29 of 30; 19 of 20 in control),48,45420,,,,,,,,mutants.rst
+top_cts_trial_1,2026-12-24,7620e6f,snoop_filter,clock tree on top_route_2's placement (u_slice3 -33.2 ps at SS; stopped),48,45420,,,,,,,,top_clock_tree.rst
+top_cts_trial_2,2026-12-24,7620e6f,snoop_filter,clock tree on top_route_2's placement (all partitions within 26.7 ps at SS and FF),48,45420,,,,,,,,top_clock_tree.rst
+ir_zero_1,2026-12-24,7620e6f,snoop_filter,own IR solves on top_route_2 with one layer's resistance at zero,48,45420,,,,,,,,top_ir.rst
+ir_spread_1,2026-12-24,f571e1c,snoop_filter,own IR solve on top_route_2 with tiled partitions (VDD 1.23%; VSS 1.98%),48,45420,,,,,,,,top_ir.rst
+ir_stacks_1,2026-12-24,f571e1c,snoop_filter,own IR solve on top_route_2 with stacks under every M9 strap (VDD 1.23%; VSS 1.64%),48,45420,,,,,,,,top_ir.rst
+top_drc_probe_2,2026-12-24,7620e6f,snoop_filter,DRC of top_route_2 with the SRAM pins in the top's copy of the cell (2919 M4.W.3),48,45420,,,,,2919,,,top_drc.rst
+slice_route_5,2026-12-24,895729d,filter_slice,GDS (the same abstract as slice_route_4),48,25030,,,,0,,,,slice_route.rst
+slice_drc_pins_1,2026-12-24,895729d,filter_slice,DRC and LVS with every SRAM pin drawn in 1 nm units (LVS failed),48,25030,,,,,,,,top_drc.rst
+slice_drc_pins_2,2026-12-24,895729d,filter_slice,DRC and LVS with every SRAM pin drawn (68 M4.S.2; 20 M4.W.5),48,25030,,,,,88,,,top_drc.rst
+top_eco_4,2026-12-24,895729d,snoop_filter,ECO on top_route_2 (repair to +15.9 ps; 313 nets; detailed routing stopped on DRT-1231),48,45420,15.9,,10.0,,,,,top_eco.rst
+signoff_slice_8,2026-12-24,d265e02,filter_slice,sign-off (SIGNOFF PASS),48,25030,23.1,,3.0,0,0,5392.1,50.64,slice_route.rst

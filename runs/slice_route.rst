@@ -211,3 +211,12 @@ state loading it), 29 (one queue entry's clock gate inverted, visible only when 
 in that place at a full queue, which the credits rule out) and 109 (``rsp_valid`` not cleared by
 reset). We reasoned about them and simulated none. Hold at FF is 3.0 ps, under the 4 to 6 ps that flat
 timing may take from a partition.
+
+slice_route_5
+-------------
+
+An edit of the slice's ``config.mk`` (the SRAM's pins drawn into the GDS, later taken out again, see
+``runs/top_drc.rst``) rebuilt the slice from synthesis on the same RTL and scripts, at 12 threads. The
+abstract and the three timing views came out byte for byte those of slice_route_4, and the GDS, once the
+SRAM cell was empty again, holds the same cells and shapes. The views now also carry the registers' mean
+clock arrival (``filter_slice_*.clock``): 236.1 ps late at SS and 130.5 ps early at FF.

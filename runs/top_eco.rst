@@ -100,3 +100,23 @@ written from its database):
   and one hold endpoint at -0.3 ps. These agree with signoff_top_1 at SS (-19.1 and -10.1 ps); at FF
   sign-off read -8.4 ps of hold on the top's own paths, which flat timing does not repeat. The reason
   was not looked into.
+
+Incremental ECO
+---------------
+
+The ECO now repairs first, destroys the wires of the nets whose pins changed or moved, and only then
+starts incremental global routing, with each of those nets reconnected so that the router takes it as
+changed; detailed routing keeps every other net's wires. Starting the incremental router before repair
+(top_eco_4, first try) stopped in repair's setup pass, where the router followed the moves::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+top_eco_4 on the sign-off export of top_route_2 repaired the 98 slew misses and 45 setup misses to +15.9
+ps of setup and +10.0 ps of hold under the flow's constraints (112 new cells, 313 nets to route again).
+Detailed routing assigned only the changed nets' pins (3,858) and stopped after 8 minutes at 4 threads::
+
+    [ERROR DRT-1231] Pin u_snoop_tracker.g_port\[1\].g_slot\[1\].stored\[29\]$_DFF_P_/D does not have access point
+
+That net was not among the changed ones: a cell placed or resized beside its flop took the pin's access.
+The ECO therefore routes again the nets of every cell within 0.5 um of a new, resized or moved cell in
+its row as well.

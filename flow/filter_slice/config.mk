@@ -41,8 +41,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 # The core is 2552 sites by 548 rows. Its top edge is a multiple of 2.16 um, so the SRAMs placed
 # flush with it keep their M4 pins on the 0.048 um track grid.
+# Rev B (REVISION=b) takes 11.84 um, 4% of the Rev A block's width, from the partition: 2,333 sites.
+ifeq ($(REVISION),b)
+export DIE_AREA = 0 0 128.16 150.12
+export CORE_AREA = 1.08 1.08 127.062 149.04
+else
 export DIE_AREA = 0 0 140 150.12
 export CORE_AREA = 1.08 1.08 138.888 149.04
+endif
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl

@@ -56,8 +56,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
 # 4 um margins beside the partitions hold no rows once the tap step cuts the macro halos. The
 # spine is 64 um high, 16 um more than planned, so that a cut through the tracker SRAMs keeps
 # 36 um of every horizontal layer (runs top_grt_1 and top_grt_2, review row R20).
+# Rev B (REVISION=b) gives the east 23.68 um, 8% of the Rev A width, to the NPU tile: 4,962 sites.
+ifeq ($(REVISION),b)
+export DIE_AREA = 0 0 272.32 372.24
+export CORE_AREA = 2.16 2.16 270.108 369.90
+else
 export DIE_AREA = 0 0 296 372.24
 export CORE_AREA = 2.16 2.16 293.814 369.90
+endif
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/m7_reserve.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl

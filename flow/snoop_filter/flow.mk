@@ -1,10 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_BUILD ?= build/snoop_filter
-TOP_SLICE_ABSTRACT ?= build/filter_slice/abstract
-TOP_SLICE_GDS ?= build/filter_slice/results/asap7/filter_slice/base/6_final.gds
+TOP_BUILD ?= $(if $(filter b,$(REVISION)),build/snoop_filter_revb,build/snoop_filter)
+TOP_SLICE_ABSTRACT ?= $(SLICE_BUILD)/abstract
+TOP_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
 TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 14
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
+TOP_REV_A_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
 TOP_SLICE_VIEWS = filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib \
 	filter_slice_slow.clock filter_slice_fast.clock
 
@@ -16,6 +17,7 @@ TOP_FLOW = $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	SLICE_ABSTRACT=$(abspath $(TOP_SLICE_ABSTRACT)) \
 	SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
 	NUM_CORES=$(TOP_CORES) \
+	REVISION=$(REVISION) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
 comma := ,
@@ -26,10 +28,12 @@ comma := ,
 # STAGE INPUTS
 # Each stage keeps its results while its inputs' content, and every earlier stage's, is unchanged.
 # The slice's views count as synthesis inputs, since every later stage reads them.
+TOP_SYNTH_INPUTS_a = rtl/sf_pkg.sv rtl/snoop_filter.sv $(sort $(wildcard rtl/top_*.sv)) \
+	rtl/sf_tracker_ram.sv rtl/sf_sync_2ff.sv rtl/sf_reset_sync.sv rtl/sf_clock_gate.sv \
+	constraints/snoop_filter/flow.sdc constraints/snoop_filter/func.sdc
+TOP_SYNTH_INPUTS_b = $(addprefix $(TOP_REV_A_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc)
 TOP_STAGE_INPUTS = \
-	1_synth=$(subst $(eval) ,$(comma),rtl/sf_pkg.sv rtl/snoop_filter.sv $(sort $(wildcard rtl/top_*.sv)) \
-		rtl/sf_tracker_ram.sv rtl/sf_sync_2ff.sv rtl/sf_reset_sync.sv rtl/sf_clock_gate.sv \
-		constraints/snoop_filter/flow.sdc constraints/snoop_filter/func.sdc \
+	1_synth=$(subst $(eval) ,$(comma),$(TOP_SYNTH_INPUTS_$(REVISION)) \
 		flow/snoop_filter/config.mk flow/snoop_filter/flow.mk \
 		$(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS))) \
 	2_floorplan=$(subst $(eval) ,$(comma),$(addprefix flow/snoop_filter/,m7_reserve.tcl floorplan.tcl pins.tcl \
@@ -47,7 +51,9 @@ $(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS)):
 
 # STAGES
 top-synth: $(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS))
+	$(if $(filter b,$(REVISION)),$(MAKE) --no-print-directory top-synth REVISION=a)
 	tclsh flow/common/stage_sums.tcl $(TOP_BUILD) asap7 snoop_filter $(TOP_STAGE_INPUTS)
+	$(if $(filter b,$(REVISION)),$(call netlist_copy,$(TOP_REV_A_RESULTS),$(TOP_RESULTS)))
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
