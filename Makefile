@@ -3,7 +3,8 @@ THREADS ?= 8
 
 export PROJECT_ROOT := $(CURDIR)
 
-.PHONY: all test ci ci-layout check-function check-function-slice check-function-top signoff handoff slice-handoff clean
+.PHONY: all test ci ci-layout check-function check-function-slice check-function-top signoff signoff-build-a \
+	signoff-build-b signoff-judge handoff slice-handoff clean
 
 all: test
 
@@ -35,29 +36,49 @@ check-function-top:
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci/snoop_filter
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each, then the project's own
-# checks. The top is timed with the routed slice's views. Every step runs even after a failure,
-# and the target fails if any did.
+# Both revisions of both levels from their sources to GDS, the sign-off command on each, then the
+# project's own checks. Rev B starts from Rev A's synthesized netlists, so Rev A's slice and top
+# synthesis come first; the Rev A top and the whole of Rev B then build side by side. Every run
+# keeps its own thread count (the slice 12, the top 8 and 14 for routing), so the results do not
+# depend on what runs beside it. Every step runs even after a failure, and the target fails if any
+# did.
 signoff:
-	$(MAKE) --no-print-directory slice-finish
-	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final REVISION=a
+	$(MAKE) --no-print-directory top-synth REVISION=a
+	$(MAKE) --no-print-directory -j 2 signoff-build-a signoff-build-b
 	status=0; \
-	signoff run signoff/filter_slice.toml -j 8 || status=1; \
-	signoff run signoff/snoop_filter.toml -j 8 || status=1; \
+	for revision in a b; do \
+		$(MAKE) --no-print-directory signoff-judge REVISION=$$revision || status=1; \
+	done; \
+	exit $$status
+
+signoff-build-a:
+	$(MAKE) --no-print-directory top-final REVISION=a
+
+signoff-build-b:
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final REVISION=b
+	$(MAKE) --no-print-directory top-final REVISION=b
+
+signoff-judge:
+	status=0; \
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(TOP_SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory -k check-own scan-shift flat-timing || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level, from the routed
 # databases that the sign-off build leaves.
-HANDOFF = build/handoff
+HANDOFF = build/handoff/rev_$(REVISION)
 
-handoff: slice-handoff top-handoff
+handoff:
+	$(MAKE) --no-print-directory slice-handoff top-handoff REVISION=a
+	$(MAKE) --no-print-directory slice-handoff top-handoff REVISION=b
+	$(MAKE) --no-print-directory compare-pins
 
 slice-handoff:
 	mkdir -p $(HANDOFF)/filter_slice
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
 		$(SLICE_BUILD)/abstract/filter_slice.lef $(SLICE_BUILD)/abstract/filter_slice_*.lib \
 		$(HANDOFF)/filter_slice/
 	for mode in func shift; do \

@@ -647,8 +647,8 @@ Floorplan
      - 140 x 150.12 um
      - 128.16 x 150.12 um
    * - partition core (width x height)
-     - 137.8 x 147.96 um
-     - 126.0 x 147.96 um
+     - 137.808 x 147.96 um (2,552 sites)
+     - 125.982 x 147.96 um (2,333 sites)
    * - channel between the partitions of a row
      - 8 um
      - 8 um
@@ -662,8 +662,8 @@ Floorplan
      - 64 um
      - 64 um
    * - partition starting utilization
-     - 50.35%
-     - about 55.1%
+     - 50.64% (slice_route_4)
+     - about 55.4%
 
 The four partitions stand in a 2 x 2 arrangement about a horizontal spine that runs the full width. The
 upper pair is placed R0 and the lower pair MX, so the pins of every partition face the spine. The width is
@@ -993,8 +993,13 @@ inverse of the core width:
 
 ::
 
-   Rev B utilization = Rev A utilization x 137.8 / 126.0
-   50.35% -> 55.1%
+   Rev B utilization = Rev A utilization x 137.808 / 125.982
+   50.64% -> 55.4%
+
+The Rev B core keeps the Rev A core's left edge and row count and is 2,333 sites wide (2,552 less 219,
+the nearest whole number of 0.054 um sites to 11.84 um). The block's core is 4,962 sites wide (5,401
+less 439), 270.108 um at its east edge against the die's 272.32 um. Both outlines are set in the
+levels' flow configurations under ``REVISION=b``, and every other size and place follows from them.
 
 Rev B stays at or below 56% only while Rev A is at 51.2% or less and the channel and the two margins stay
 at 16 um together. The SRAM groups keep their size, and the central column narrows from 38.9 to 27.1 um.

@@ -1,4 +1,4 @@
-CHECKS_WORK ?= build/checks
+CHECKS_WORK ?= build/checks$(if $(filter b,$(REVISION)),_revb)
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
@@ -6,13 +6,13 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_SLICE_SYNTH ?= $(SLICE_RESULTS)/1_synth.odb
 CHECK_SLICE_FINAL ?= $(SLICE_RESULTS)/6_final.odb
 CHECK_SLICE_PARASITICS ?= build/signoff/filter_slice/parasitics
-CHECK_SLICE_SIGNOFF ?= build/signoff/filter_slice/report.json
+CHECK_SLICE_SIGNOFF ?= build/signoff/$(basename $(notdir $(SLICE_SIGNOFF_CONFIG)))/report.json
 CHECK_TOP_SYNTH ?= $(TOP_RESULTS)/1_synth.odb
 CHECK_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_floorplan.odb
 CHECK_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.odb
 CHECK_TOP_PARASITICS ?= build/signoff/top_verdict/parasitics
 CHECK_TOP_LEF ?= $(TOP_BUILD)/abstract/snoop_filter.lef
-CHECK_TOP_SIGNOFF ?= build/signoff/snoop_filter/report.json
+CHECK_TOP_SIGNOFF ?= build/signoff/$(basename $(notdir $(TOP_SIGNOFF_CONFIG)))/report.json
 CHECK_RTL ?= rtl
 
 .PHONY: check-own check-four-state check-top-utilization check-channels check-slvt check-m7 \
@@ -104,7 +104,7 @@ CHECK_IR_TILES ?= 8
 CHECK_IR_LIMITS ?= signoff/snoop_filter.limits.toml
 CHECK_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
 CHECK_IR_SETTINGS = CHECK_DB=$(CHECK_TOP_FINAL) CHECK_POWER=$(dir $(CHECK_TOP_SIGNOFF))power/instances.tsv \
-	CHECK_SLICE_REPORT=$(CHECK_SLICE_SIGNOFF) CHECK_CONFIG=signoff/snoop_filter.toml \
+	CHECK_SLICE_REPORT=$(CHECK_SLICE_SIGNOFF) CHECK_CONFIG=signoff/snoop_filter.common.toml \
 	CHECK_LIMITS=$(CHECK_IR_LIMITS) CHECK_TILES=$(CHECK_IR_TILES) \
 	CHECK_POWER_MAP=$(CHECKS_WORK)/ir_spread/partition_power_map.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 

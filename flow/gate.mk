@@ -1,4 +1,4 @@
-GATE_BUILD ?= build/gate
+GATE_BUILD ?= build/gate$(if $(filter b,$(REVISION)),_revb)
 GATE_STAGE ?= 6_final
 GATE_THREADS ?= 4
 GATE_SIMULATOR ?= verilator
@@ -40,8 +40,8 @@ scan-shift-top: $(GATE_NETLISTS)/filter_slice.v $(GATE_NETLISTS)/snoop_filter.v
 # One corner a session. Each level's SPEF is taken from its sign-off run where that exists,
 # else from the flow's final report, unless FLAT_TOP_SPEF and FLAT_SLICE_SPEF name one. A placed
 # netlist is timed with ideal clocks.
-GATE_SLICE_SIGNOFF ?= build/signoff/filter_slice
-GATE_TOP_SIGNOFF ?= build/signoff/snoop_filter
+GATE_SLICE_SIGNOFF ?= build/signoff/$(basename $(notdir $(SLICE_SIGNOFF_CONFIG)))
+GATE_TOP_SIGNOFF ?= build/signoff/$(basename $(notdir $(TOP_SIGNOFF_CONFIG)))
 FLAT_PARASITICS ?= spef
 FLAT_CLOCK_TREE_BUILT ?= $(if $(filter 1_% 2_% 3_%,$(GATE_STAGE)),0,1)
 flat_spef = $(firstword $(wildcard $(1)/parasitics/$(if $(filter slow,$(3)),SS,FF).spef) $(wildcard $(2)/6_final.spef))

@@ -1,4 +1,4 @@
-PINS_HANDOFF ?= $(or $(HANDOFF),build/handoff)
+PINS_HANDOFF ?= build/handoff
 PINS_REPORT ?= build/checks/pins/compare_pins.txt
 
 # INPUTS

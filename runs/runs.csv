@@ -63,3 +63,4 @@ slice_drc_pins_1,2026-12-24,895729d,filter_slice,DRC and LVS with every SRAM pin
 slice_drc_pins_2,2026-12-24,895729d,filter_slice,DRC and LVS with every SRAM pin drawn (68 M4.S.2; 20 M4.W.5),48,25030,,,,,88,,,top_drc.rst
 top_eco_4,2026-12-24,895729d,snoop_filter,ECO on top_route_2 (repair to +15.9 ps; 313 nets; detailed routing stopped on DRT-1231),48,45420,15.9,,10.0,,,,,top_eco.rst
 signoff_slice_8,2026-12-24,d265e02,filter_slice,sign-off (SIGNOFF PASS),48,25030,23.1,,3.0,0,0,5392.1,50.64,slice_route.rst
+top_eco_5,2026-12-24,d265e02,snoop_filter,ECO on top_route_2 with neighbouring nets (5011 nets; DRT-1231 again; stopped),48,45420,15.9,,10.0,,,,,top_eco.rst

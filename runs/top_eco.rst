@@ -120,3 +120,12 @@ Detailed routing assigned only the changed nets' pins (3,858) and stopped after 
 That net was not among the changed ones: a cell placed or resized beside its flop took the pin's access.
 The ECO therefore routes again the nets of every cell within 0.5 um of a new, resized or moved cell in
 its row as well.
+
+top_eco_5 ran the ECO with the nets of every cell within 2 um of a changed cell, in its row and the
+rows beside it, routed again too (5,011 nets). It stopped on the same pin. The pin's net was among
+those being routed: its flop had kept its place, and no access point of the pin was left clear of
+the wires that stayed. A second detailed routing in the same session, after that net's wires were
+destroyed as well, routed the whole top again (6,635 markers at 30% of its first pass), so it was
+stopped. The ECO stage stays as it was committed (changed nets only, after repair), and it is not part
+of ``make signoff``: a pin whose every access point is taken by kept wires needs those wires cleared
+too, in a fresh session, and that is not written yet.

@@ -1,5 +1,5 @@
 # Usage: BUMP_DB=top.odb openroad -exit -no_splash scripts/bump_sources.tcl
-# Prints the [power] sources of signoff/snoop_filter.toml.
+# Prints the [power] sources of signoff/snoop_filter.common.toml.
 
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]

@@ -32,8 +32,9 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # STARTING UTILIZATION
-# Standard cells, taps and SRAMs over the core, read after the scan swap and tap insertion.
-set limit 51.0
+# Standard cells, taps and SRAMs over the core, read after the scan swap and tap insertion. The
+# limit is 51% for Rev A and 56% for the narrower Rev B (SLICE_UTILIZATION_LIMIT).
+set limit $::env(SLICE_UTILIZATION_LIMIT)
 set area 0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]

@@ -9,6 +9,7 @@ SLICE_BUILD ?= $(if $(filter b,$(REVISION)),build/filter_slice_revb,build/filter
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/filter_slice/base
 SLICE_REPORTS = $(SLICE_BUILD)/reports/asap7/filter_slice/base
 SLICE_REV_A_RESULTS = build/filter_slice/results/asap7/filter_slice/base
+SLICE_SIGNOFF_CONFIG = signoff/filter_slice$(if $(filter b,$(REVISION)),_revb).toml
 
 # ORFS runs one job at a time (its floorplan rules race under -j) from the project root, so that the flow SDC finds the mode SDCs by relative path.
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
@@ -36,12 +37,13 @@ SLICE_STAGE_INPUTS = \
 	6_finish=
 
 # STAGES
-# Rev B takes Rev A's netlist and constraints as they are, and the flow builds its database from them.
-netlist_copy = mkdir -p $(2) && for file in 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc; do \
+# Rev B takes Rev A's netlist and constraints as they are, with the clock period that synthesis
+# read, so that the flow only builds its database from them.
+netlist_copy = mkdir -p $(2) && for file in clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc; do \
 	test -f $(2)/$$file || cp $(1)/$$file $(2)/$$file || exit 1; done
 
 slice-synth:
-	$(if $(filter b,$(REVISION)),$(MAKE) --no-print-directory slice-synth REVISION=a)
+	$(if $(filter b,$(REVISION)),test -f $(SLICE_REV_A_RESULTS)/1_2_yosys.v || $(MAKE) --no-print-directory slice-synth REVISION=a)
 	tclsh flow/common/stage_sums.tcl $(SLICE_BUILD) asap7 filter_slice $(SLICE_STAGE_INPUTS)
 	$(if $(filter b,$(REVISION)),$(call netlist_copy,$(SLICE_REV_A_RESULTS),$(SLICE_RESULTS)))
 	$(SLICE_FLOW) synth
@@ -70,6 +72,7 @@ slice-check-floorplan: slice-place
 	SLICE_FLOORPLAN=$(SLICE_RESULTS)/2_floorplan.odb \
 	SLICE_PLACED=$(SLICE_RESULTS)/3_place.odb \
 	SLICE_SCAN_REPORT=$(SLICE_REPORTS)/scan_chains.txt \
+	SLICE_UTILIZATION_LIMIT=$(if $(filter b,$(REVISION)),56.0,51.0) \
 	openroad -exit -no_splash -threads 6 scripts/check_floorplan.tcl
 
 slice-timing: slice-place
@@ -77,7 +80,7 @@ slice-timing: slice-place
 		TIMING_STAGE=3_place TIMING_SDC=constraints/filter_slice/func.sdc RUN_LOG_NAME_STEM=timing_3_place
 
 slice-early: slice-place
-	signoff run signoff/filter_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(SLICE_BUILD)/early
+	signoff run $(SLICE_SIGNOFF_CONFIG) --early $(SLICE_RESULTS)/3_place.odb --out $(SLICE_BUILD)/early
 
 # ABSTRACT
 # Each corner's timing view is written in a session of its own. The continuous integration's top

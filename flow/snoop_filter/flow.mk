@@ -6,6 +6,7 @@ TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 14
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
 TOP_REV_A_RESULTS = build/snoop_filter/results/asap7/snoop_filter/base
+TOP_SIGNOFF_CONFIG = signoff/snoop_filter$(if $(filter b,$(REVISION)),_revb).toml
 TOP_SLICE_VIEWS = filter_slice.lef filter_slice_slow.lib filter_slice_fast.lib filter_slice_typical.lib \
 	filter_slice_slow.clock filter_slice_fast.clock
 
@@ -51,7 +52,7 @@ $(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS)):
 
 # STAGES
 top-synth: $(addprefix $(TOP_SLICE_ABSTRACT)/,$(TOP_SLICE_VIEWS))
-	$(if $(filter b,$(REVISION)),$(MAKE) --no-print-directory top-synth REVISION=a)
+	$(if $(filter b,$(REVISION)),test -f $(TOP_REV_A_RESULTS)/1_2_yosys.v || $(MAKE) --no-print-directory top-synth REVISION=a)
 	tclsh flow/common/stage_sums.tcl $(TOP_BUILD) asap7 snoop_filter $(TOP_STAGE_INPUTS)
 	$(if $(filter b,$(REVISION)),$(call netlist_copy,$(TOP_REV_A_RESULTS),$(TOP_RESULTS)))
 	$(TOP_FLOW) synth
@@ -83,7 +84,7 @@ top-timing: top-place
 		TIMING_STAGE=3_place TIMING_SDC=constraints/snoop_filter/func.sdc RUN_LOG_NAME_STEM=timing_3_place
 
 top-early: top-synth
-	signoff run signoff/snoop_filter.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_BUILD)/early -j 4
+	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_BUILD)/early -j 4
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports

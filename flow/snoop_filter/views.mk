@@ -23,7 +23,7 @@ top-abstract: top-final
 # written against the routed tree.
 top-handoff: top-abstract
 	mkdir -p $(HANDOFF)/snoop_filter
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.def $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
 		$(TOP_BUILD)/abstract/snoop_filter.lef $(TOP_BUILD)/abstract/snoop_filter_*.lib \
 		$(HANDOFF)/snoop_filter/
 	for mode in func shift; do \
