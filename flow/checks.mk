@@ -5,12 +5,12 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 # INPUTS
 CHECK_SLICE_SYNTH ?= $(SLICE_RESULTS)/1_synth.odb
 CHECK_SLICE_FINAL ?= $(SLICE_RESULTS)/6_final.odb
-CHECK_SLICE_PARASITICS ?= build/signoff/filter_slice/parasitics
+CHECK_SLICE_PARASITICS ?= $(dir $(CHECK_SLICE_SIGNOFF))parasitics
 CHECK_SLICE_SIGNOFF ?= build/signoff/$(basename $(notdir $(SLICE_SIGNOFF_CONFIG)))/report.json
 CHECK_TOP_SYNTH ?= $(TOP_RESULTS)/1_synth.odb
 CHECK_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_floorplan.odb
 CHECK_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.odb
-CHECK_TOP_PARASITICS ?= build/signoff/top_verdict/parasitics
+CHECK_TOP_PARASITICS ?= $(dir $(CHECK_TOP_SIGNOFF))parasitics
 CHECK_TOP_LEF ?= $(TOP_BUILD)/abstract/snoop_filter.lef
 CHECK_TOP_SIGNOFF ?= build/signoff/$(basename $(notdir $(TOP_SIGNOFF_CONFIG)))/report.json
 CHECK_RTL ?= rtl
