@@ -91,8 +91,35 @@ The block's grid is an M8 and M9 mesh fed from flip-chip bumps, which we assume 
 top's static drop is analysed with each bump feeding the M9 straps of its rail under its pad. It
 reaches the partitions' M6 power through via stacks, and M5 and M6 straps spread it in the partitions and
 the spine. The static drop limit of 2% per rail is shared as 0.6% inside a partition and 1.4% in the top,
-since the drops of the two levels add. The analysis takes 2.0 mW for each 256x64 SRAM and 1.2 mW for each 64x64 SRAM,
-66.4 mW for the 34 macros.
+since the drops of the two levels add. Each analysis takes the power of every cell and macro under the
+bench's sustained workload at the typical corner.
+
+Measured in Rev A (runs signoff_slice_8 and signoff_top_3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - note
+   * - partition, fed at its M6 pins
+     - 0.52% (3.6 mV)
+     - 0.46% (3.3 mV)
+     - sign-off
+   * - top, from the bumps, each partition as one load
+     - 2.59% (18.1 mV)
+     - 2.35% (16.4 mV)
+     - sign-off
+   * - top, each partition as tiles by its placement
+     - 1.59%
+     - 1.98%
+     - estimate of our own (``make check-ir-spread``)
+
+The top's figures miss its 1.4%. The tiled estimate errs high, since it leaves out the partition's own
+grid; its VDD worst lies at a clock buffer between the tracker SRAMs in the spine, and its VSS worst at
+the north-east corner, 40 to 60 um from the nearest VSS bump of the array above. Rev B has not been
+analysed yet.
 
 Port drivers and loads
 ----------------------

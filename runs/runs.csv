@@ -64,3 +64,9 @@ slice_drc_pins_2,2026-12-24,895729d,filter_slice,DRC and LVS with every SRAM pin
 top_eco_4,2026-12-24,895729d,snoop_filter,ECO on top_route_2 (repair to +15.9 ps; 313 nets; detailed routing stopped on DRT-1231),48,45420,15.9,,10.0,,,,,top_eco.rst
 signoff_slice_8,2026-12-24,d265e02,filter_slice,sign-off (SIGNOFF PASS),48,25030,23.1,,3.0,0,0,5392.1,50.64,slice_route.rst
 top_eco_5,2026-12-24,d265e02,snoop_filter,ECO on top_route_2 with neighbouring nets (5011 nets; DRT-1231 again; stopped),48,45420,15.9,,10.0,,,,,top_eco.rst
+top_route_3,2026-12-24,895729d,snoop_filter,GDS,48,45420,35.1,,,0,0,8564,,top_route.rst
+signoff_top_3,2026-12-24,a4f78bc,snoop_filter,sign-off (SIGNOFF OPEN; open: ir 2.59%; drc 3199 M4.W.3; slack -19.1 ps; slew 30 pins),48,45420,-19.1,,2.3,0,3199,8564,,top_route.rst
+clock_check_top_route_3,2026-12-24,af50899,snoop_filter,own clock check routed and extracted (partitions within 15.7 ps; slice skew 64.0 ps fails),48,45420,,,,,,,,top_clock_tree.rst
+flat_timing_top_route_3,2026-12-24,af50899,snoop_filter,flat timing at SS and FF (SS func setup -20.7 ps; FF hold +3.0 ps),48,45420,-20.7,,3.0,,,,,top_route.rst
+scan_shift_top_route_3,2026-12-24,af50899,snoop_filter,scan shift on the routed top (pass),48,45420,,,,,,,,top_route.rst
+slice_revb_1,2026-12-24,5bb7e59,filter_slice,placement (starting utilization 55.37%; the run was cut by a stage-sum check run beside it),48,25030,,,,,,,55.37,slice_route.rst

@@ -118,3 +118,13 @@ and misses on VSS by 0.58%, at the corner that the assumed bumps leave 40 to 60 
 is at the deck's widest there. What remains is a bump or a grid change outside this round: the
 bump array is the integration notes' assumption, and stacks under every strap need the north and south
 pins moved.
+
+On top_route_3
+--------------
+
+The grid is unchanged, and sign-off reads the same 2.59% and 2.35% (signoff_top_3). Our whole-partition
+solve reads 2.46% on VDD and 2.26% on VSS. The tiled solve (``make check-ir-spread``, 8 x 8 tiles)
+reads 1.98% on VSS at the same north-east corner, and 1.59% on VDD (11.1 mV) at
+``sram_clkbuf_50448`` (190.9, 197.9 um). That buffer is one that ``flow/common/post_cts.tcl`` put beside
+a tracker SRAM's clock pin, in the 16 um channel between the two SRAMs. On top_route_2 the worst VDD
+tile reading lay elsewhere (1.23%); why a cell in that channel drops 11.1 mV has not been analysed yet.

@@ -441,3 +441,79 @@ Checks on top_route_2
 - The abstract and the hand-off views were written (``make handoff``). Writing the top's typical and
   fast views had stopped on a ``return`` outside a procedure in ``write_abstract.tcl``, which had not
   run since the top's views moved to the ECO; it now exits after the timing view for those corners.
+
+top_route_3
+-----------
+
+top_route_3 builds the top with the flow of commit 895729d on slice_route_5's views, at 8 threads and 14
+for detailed routing, beside the slice's and Rev B's runs. What changed against top_route_2:
+
+- north and south pins keep one M7 track from the reservation's blockages;
+- the partitions hang on chains of BUFx12 chosen against SS and FF, balanced to the partition's mean
+  register latency (``runs/top_clock_tree.rst``);
+- the repair after global routing keeps 35 ps of setup margin (20 before).
+
+The tree put six delay buffers ahead of the top's own, and its estimate left every partition within
+12.4 ps of the top's registers at both corners. Hold repair after the tree inserted 7,674 buffers, 7,340
+of them on scan inputs; the old hook on top_route_2's placement inserted 7,475, so the count is not new
+(top_route_2's record named only the last pass's 1,888). Global routing had no overflow, and its repair
+met setup at +35.1 ps and hold with 135 buffers.
+
+Detailed routing took 1 hour 57 minutes, at half speed beside the Rev B slice for part of it, and ended
+with no marker after 8 passes (30,416, 5,633, 4,688, 359, 46, 9, 9, 0), where top_route_2 needed 25: the
+pins by the reservation's blockages, on which top_route_2 spent 18 passes, are gone. The whole run took
+2 hours 36 minutes.
+
+signoff_top_3
+-------------
+
+The whole sign-off run of top_route_3, with 12 jobs and --record, read::
+
+    SIGNOFF OPEN snoop_filter (not signed off): 25 passed; open: ir, drc, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff_top_2
+     - signoff_top_3
+   * - setup at SS
+     - -5.4 ps, 1 endpoint
+     - -19.1 ps, 4 endpoints (``u_slice0/rsp_tag[3]`` to result-table clock gates)
+   * - hold at FF
+     - +4.0 ps
+     - +2.3 ps
+   * - slew over 0.32 ns
+     - 27 pins
+     - 30 pins at SS (worst 0.379 ns), 28 at FF
+   * - static drop, VDD / VSS
+     - 2.59% / 2.35%
+     - 2.59% / 2.35%
+   * - DRC (228 of 1,140 windows)
+     - 3,109 M4.W.3
+     - 3,199 M4.W.3, every one on a partition SRAM's supply bar
+   * - register skew at SS
+     - 61 ps
+     - 75.3 ps
+   * - power under the workload, TT
+     - 258.6 mW
+     - 258.7 mW
+
+The setup miss is new: paths out of u_slice0's response tag into clock gates of the result table,
+which the repair after global routing had left above +35 ps, lost 55 ps once routed and extracted.
+Their three twins out of the other partitions read +8.8 to +119.7 ps in flat timing. The drop and the
+DRC markers are those of ``runs/top_ir.rst`` and ``runs/top_drc.rst``. Mutants at the top: 29 of 30 and
+19 of 20.
+
+Checks on top_route_3
+---------------------
+
+- Clock balance, routed and extracted: the partitions' registers within 25 ps of the top's at SS (-15.7
+  to +9.0 ps) and FF (+1.9 to +13.4 ps); top skew 75.3 ps at SS against our 80 ps. The slice's own
+  skew at SS, 64.0 ps, misses our 60 ps.
+- Flat timing with both levels' sign-off extraction: setup -20.7 ps at SS in func on the four paths
+  above; shift passes; hold +6.4 ps at SS and +3.0 ps at FF in both modes (top_route_2: -0.5 ps at FF).
+- Scan shift through all five top chains, zeros, ones and random starts: pass.
+- M7 reservation in the layout and in the abstract written from top_route_3, channels, SLVT share (top
+  5.6%, block 18.4%), utilization, cell counts and the four-state reset: pass.
+- IR sum on sign-off's figures: 3.10% on VDD and 2.81% on VSS against 2%.

@@ -6,114 +6,118 @@ clean-miss for the line and have not filled it since. It is built in ASAP7 for 1
 0.63 V, 100 C) as four hardened copies of the slice partition `filter_slice` under a top level that holds
 the crossbars, the snoop tracker, update routing, the epoch controller and the APB registers.
 
-![Routed filter_slice](doc/pictures/filter_slice_routed.png)
+![snoop_filter, routed (top_route_3)](doc/pictures/snoop_filter_small.png)
 
-The picture is the routed slice of run slice_route_4: the eight table SRAMs in two groups, the logic band
-along the spine-facing edge, and the M5 and M6 power straps. The routed top of run top_route_2 is
-`doc/pictures/snoop_filter_routed.png`.
+The picture is the routed top of run top_route_3: the four partitions, the spine with the tracker's
+two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
+and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
+(slice_route_5), made by `scripts/layout_picture.py`.
 
 ## Status
 
-This is the first full pass (Rev A). The slice is routed to GDS and signed off: with the table fix of
-review row R12, its whole sign-off run gives SIGNOFF PASS (signoff_slice_7). The top was built again on
-that slice with the grid fixes of the earlier ECO drawn in its floorplan (split via arrays, a 2.0 um M8
-and M9 mesh with twice the straps, and M5 straps of its own over each tracker SRAM), and routed clean
-(top_route_2). Its whole sign-off run (signoff_top_2) leaves four checks open, all with smaller misses
-than before: setup -5.4 ps on one endpoint, 27 slew misses, a static drop of 2.59% against 1.4%, and
-3,109 M4.W.3 DRC markers inside the partitions. With the pending list of this commit the same
-configuration reads SIGNOFF OPEN (26 passed; open: ir, drc, slack, electrical), so every miss is
-listed, but the block as a whole is not signed off. Scan
-shift, flat timing, the M7, channel and SLVT checks and the hand-off views have run on top_route_2. The
-RTL froze at commit bb1376c, and one change followed it, the R12 fix (commit ceaf0c2). Figures come from
-the runs named in the table (see `runs/`): the slice from this commit's flow and RTL (slice_route_4,
-signoff_slice_7), and the top from commit 037cffd's flow (top_route_2) and commit a561dcb's sign-off
-configuration (signoff_top_2).
+Rev A is built to GDS at both levels; Rev B's scripts are written and its partition is placed. Not
+signed off as a whole: the partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
+
+- The partition gives SIGNOFF PASS (signoff_slice_8 on slice_route_5, which rebuilt slice_route_4 from
+  the same RTL and scripts with a byte-identical abstract).
+- The top (top_route_3, the flow of commit 895729d) routed clean in 8 passes of detailed routing
+  against 25 before. Its whole sign-off run (signoff_top_3, recorded) reads SIGNOFF OPEN: 25 checks
+  pass, and four are open, each in `signoff/pending` with its figure:
+  - setup: -19.1 ps on 4 endpoints;
+  - slew: 30 pins over the limit;
+  - static drop: 2.59%;
+  - DRC: 3,199 M4.W.3 markers.
+- The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
+  with "tool:": its IR solver loads each hardened partition at one node, and its DRC draws no pins for
+  the SRAMs inside a partition. Our own checks stand in for both. The tiled IR solve still misses: 1.59% on VDD at a clock
+  buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump.
+- The partitions' registers now stand within 25 ps of the top's at SS and at FF on the routed,
+  extracted top, and flat timing passes at FF in both modes.
+- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition is placed at
+  55.37% starting utilization; it is not routed to the end or signed off, and the Rev B top is not
+  built.
+
+Figures come from the runs named in the table (see `runs/`): the slice from slice_route_5 and
+signoff_slice_8, and the top from top_route_3, signoff_top_3 and our checks on them. This README's
+commit holds the configurations they were judged with.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained snoops per cycle | >= 3.00 | 3.00 | bench `workload`, signoff_slice_7 |
-| sustained updates per cycle | >= 2.00 | 2.00 | bench `workload`, signoff_slice_7 |
-| idle latency, snoop in to snoop out | <= 8 cycles | 8 | bench `idle`, signoff_slice_7 |
-| one agent's fills into a slice that looks up every cycle (review row R12) | 0.25 a cycle, credit loop under 24 cycles | 0.25 a cycle, at most 12 cycles | bench `fill_storm`, signoff_slice_7 |
-| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +23.1 ps | signoff_slice_7 |
-| slice hold at FF, routed and extracted | slack >= 0 | +3.0 ps | signoff_slice_7 |
-| slice starting utilization (after scan swap and taps) | <= 51% | 50.64% | own check on slice_route_4 |
-| slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows; SRAMs as black boxes) | signoff_slice_7 |
-| slice static IR drop, 2.0 mW per table SRAM | <= 0.6% (the slice's share of 2%) | 0.52% (3.6 mV) | signoff_slice_7 |
-| clock skew at SS | | slice 64 ps, top 61 ps; port registers within 25 and 26 ps of the mean | signoff_slice_7, signoff_top_2 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.3%, block 18.3% | own check on slice_route_4 and top_route_2 |
-| slice cells (sheet estimate) | about 24,000 | 25,030 | signoff_slice_7 |
-| top own cells (sheet estimate) | about 17,000 | 45,420 after synthesis | own check on top_route_2 |
-| top global routing | no overflow | none | top_route_2 |
-| top setup and hold at SS and FF after global routing, estimated parasitics | slack >= 0 | +20.1 ps setup (20 ps margin), hold met with a 10 ps margin | top_route_2 |
-| partition registers against the top's at SS and FF | | -10 to +10 ps at SS, +32 to +58 ps at FF | top_route_2 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | signoff_slice_7, signoff_top_2 |
-| RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_7, CI |
+| sustained snoops per cycle | >= 3.00 | 3.00 | bench `workload`, signoff_slice_8 |
+| sustained updates per cycle | >= 2.00 | 2.00 | bench `workload`, signoff_slice_8 |
+| idle latency, snoop in to snoop out | <= 8 cycles | 8 | bench `idle`, signoff_slice_8 |
+| one agent's fills into a slice that looks up every cycle (review row R12) | 0.25 a cycle, credit loop under 24 cycles | 0.25 a cycle, at most 12 cycles | bench `fill_storm`, signoff_slice_8 |
+| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +23.1 ps | signoff_slice_8 |
+| slice hold at FF, routed and extracted | slack >= 0 | +3.0 ps | signoff_slice_8 |
+| slice starting utilization (after scan swap and taps) | <= 51% (Rev B <= 56%) | 50.64% (Rev B 55.37%) | own check on slice_route_5 (Rev B: its placement) |
+| slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows; SRAMs as black boxes) | signoff_slice_8 |
+| slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS | signoff_slice_8 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -15.7 to +9.0 ps at SS, +1.9 to +13.4 ps at FF | own check on top_route_3 |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.3 ps (SS); sign-off's clock checks pass | own check on slice_route_5 and top_route_3 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.4% | own check on slice_route_5 and top_route_3 |
+| cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
+| top global routing | no overflow | none | top_route_3 |
+| top detailed routing | no marker | none after 8 passes (25 in top_route_2) | top_route_3 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_top_3 |
+| RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_3 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -5.4 ps (1 endpoint), +4.0 ps | signoff_top_2 |
-| flat timing across the hierarchy, both modes | slack >= 0 | SS: +12.0 ps setup, +1.2 ps hold; FF: hold -0.5 ps on one endpoint inside a partition | own script on top_route_2 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_4 and top_route_2 |
-| top static IR drop from the assumed bumps | <= 1.4% | 2.59% VDD, 2.35% VSS (at a partition's pins) | signoff_top_2 |
-| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS | own check on signoff_slice_7 and signoff_top_2 |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3 inside the partitions (228 of 1,140 windows) | signoff_top_2 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; 64.1% of M7 tracks free, none reserved obstructed in the abstract | own checks on top_route_2 |
-| top power (workload, TT) | | 258.6 mW | signoff_top_2 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -19.1 ps (4 endpoints), +2.3 ps | signoff_top_3 |
+| top slew, capacitance, fanout | within limits | 30 pins over 0.32 ns at SS (worst 0.379 ns) | signoff_top_3 |
+| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -20.7 ps (4 endpoints); shift passes; hold +6.4 ps at SS, +3.0 ps at FF | own script on top_route_3 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_5 and top_route_3 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS | signoff_top_3; own check on top_route_3 |
+| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top | own checks |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), every one on a partition SRAM's supply bar | signoff_top_3, own check |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; none of the 1,552 reserved tracks obstructed in the abstract | own checks on top_route_3 |
+| top power (workload, TT) | | 258.7 mW | signoff_top_3 |
 
 ### Closed
 
-- Specification, interface, integration notes and the review table, with the second review's cases
-  (rows R15 to R19) and the review of the taller spine (row R20) (doc/).
+- Specification, interface, integration notes and the review table (doc/).
 - Protocol models of the messages and of the slice pipeline (`make model`, outside CI).
-- RTL of both levels and the self-checking bench: all twelve sign-off runs pass at both levels. The
-  `fill_storm` run now holds the busy-slice phase of review row R12, which the frozen slice failed, and
-  48 trials of an isolated fill against the wait rule, which catch the wait-count mutants.
-- The slice from RTL to GDS and signed off: scan swap and four stitched chains, a clock tree with the
-  SRAMs hung on the register tree, routing on M1 to M6 with power on M6, fill and GDS. Its whole sign-off
-  run gives SIGNOFF PASS (signoff_slice_7, `runs/slice_route.rst`).
-- The top routed clean on the new grid (`runs/top_route.rst`): scan swap and five chains, a clock tree
-  balanced against the slices' own, no overflow, detailed routing in 1 hour 48 minutes with no marker,
-  fill and GDS, and the hand-off views (`make handoff`).
-- The project's own checks (`make check-own`, `make scan-shift`, `make flat-timing`): the four-state reset
-  simulation, channel widths, SLVT share, the M7 reservation in the layout and in the delivered abstract,
-  skew and insertion delay, the sum of both levels' IR drop, cell counts against the sheet, the scan shift
-  through every chain at both levels and flat timing across the hierarchy. Each was seen failing on a bad
-  input, and each has run on this commit's builds; the results stand in the table and in
-  `signoff/pending`.
-
-CI (`make test`) passed in a fresh clone with an empty HOME at commit 8125793, in 12 minutes beside a
-DRC run (at commit b350ab2 in 47 minutes at low priority beside the top's detailed routing).
+- RTL of both levels and the self-checking bench: all twelve sign-off runs pass at both levels. A
+  one-cycle core reset with lookups in flight now catches slice mutant 109 (`runs/mutants.rst`, which
+  also reads each survivor that no port of the top can show).
+- The slice from RTL to GDS and signed off (signoff_slice_8).
+- The top routed clean (`runs/top_route.rst`). Pins keep one track clear of the NoC blockages, which
+  took detailed routing from 25 passes to 8. The partitions hang on chains of buffers chosen against
+  both corners, balanced to the partition's mean register latency, which its views now carry
+  (`runs/top_clock_tree.rst`).
+- The causes of the top's open IR and DRC checks (`runs/top_ir.rst`, `runs/top_drc.rst`), with our
+  own checks for both (`make check-ir-spread`, `make check-m4-pads`).
+- The cell counts derived unit by unit in the specification, and checked against the flow.
+- Rev B's flow and sign-off configurations (`REVISION=b`; `signoff/*_revb.toml`), and the pin
+  comparison of the two revisions (`make compare-pins`, tried on small pin files and on a Rev B moved
+  by hand).
 
 ### Open
 
-- The top's four open sign-off checks (signoff_top_2), each in `signoff/pending` with its figure. Setup
-  misses by 5.4 ps on one endpoint (`snp_out2_ready` into the egress), which global routing had left at
-  +20.1 ps, and 27 pins miss the 0.32 ns slew limit. Both wait for an ECO on top_route_2 (`make top-eco`,
-  which routes the whole top again, about two hours).
-- Static drop at the top is 2.59% against 1.4%, down from 5.60%. The worst now lies at the partitions'
-  M6 pins, which only the stacks of every other M9 strap reach; more stacks into the partitions would take
-  M7 from the update wires over them. Our sum of both levels reads 3.10% against 2%.
-- DRC at the top finds 3,109 M4.W.3 markers (M4 edges 96 nm long) inside the partitions, where the
-  partition's own sign-off is clean. At the top the table SRAMs inside the partitions' GDS are empty
-  cells, while the partition's run reads them as their LEF pins. A DRC run with the SRAM's LEF named in
-  the top's configuration found the same 3,109, so that is not the cause, and the entry was taken out
-  again. The cause is not known yet.
-- Flat timing at FF misses hold by 0.5 ps on one endpoint inside a partition, whose own hold margin is
-  3.0 ps.
-- The top's clock tree puts the partitions' registers within 10 ps of the top's at SS, but up to 58 ps
-  late at FF, since the taps are chosen at SS.
-- Our clock check reads the slice's skew at 78.7 ps on the tree's placement estimate against its 60 ps,
-  and the top's registers and the partitions' from 518 to 695 ps, since it takes the partition's
-  latency from the slice's tree stage rather than from its routed view. Sign-off reads 64 ps on the
-  routed slice, and its clock checks pass.
-- Slice hold at FF is +3.0 ps, less than the 4 to 6 ps that flat timing may take from a partition.
-- Six slice mutants survive (the bars are met); the run record gives our reading of each.
-- The partition is 140 x 150.12 um and the block 296 x 372.24 um, not the planned 127 um and 310 um:
-  the synthesized slice is larger than the plan's estimate, and the spine is 16 um higher (see the
-  specification, section "Floorplan"). The Rev B outline is derived but not built.
-- Cell counts exceed the sheet's estimates at the top (45,420 top cells after synthesis against 17,000),
-  mostly the 16-entry tracker and the result table; our cell count check fails on it.
-- The five launch credits per slice can no longer run out since the slice accepts a request every cycle
-  (review row R14); they stay, since the RTL is frozen.
+- The top's four open sign-off checks, each in `signoff/pending`:
+  - Setup misses by 19.1 ps on four paths from u_slice0's response tag into result-table clock gates.
+    The repair after global routing had left them over its 35 ps margin.
+  - 30 pins miss the 0.32 ns slew limit.
+  - The ECO on the routed top repairs both (top_eco_4: +15.9 ps). Its detailed routing then stops on
+    a pin whose access points the kept wires take (DRT-1231), so it is not part of `make signoff`
+    (`runs/top_eco.rst`).
+  - Static drop: sign-off's solver reads 2.59%, with each partition as one load. Our tiled solve
+    reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between the
+    tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of
+    the assumed array, where M8 and M9 are already at the deck's widest. On top_route_2 the tiled VDD
+    reading was 1.23%; the spine's local drop there is new and not analysed yet.
+  - DRC: the 3,199 markers are the partitions' via pads on their SRAMs' supply bars, which the top's
+    DRC does not draw. Drawing the SRAM's pins into the partition's GDS broke the partition's own LVS
+    or DRC, so that was taken out again.
+- Flat timing at SS misses setup by 20.7 ps on the same four paths.
+- The slice's register skew at SS is 64.0 ps against our 60 ps margin.
+- The IR sum is over 2% on sign-off's figures, and with the tiled top (2.11% and 2.44%).
+- Rev B:
+  - The partition is not routed to the end and not signed off.
+  - The top is not built.
+  - The Rev B hand-off views and release 1.0 wait for both.
+- Seven mutants survive, each read in `runs/mutants.rst`; two (4 and 98) could be caught only by a
+  bench of the slice alone, which was not added.
+- The five launch credits per slice can no longer run out since the slice accepts a request every
+  cycle (review row R14); they stay, since the RTL is frozen.
 - The slice table's comment on the wait rule does not name the cycle between a read and its write, in
   which a lookup still reads the SRAM (the specification does); the RTL file is a synthesis input of
   the slice, so the comment was left until the next slice change.
@@ -139,19 +143,25 @@ installed with the flow; no kit file is copied into the repository.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its floorplan check and early sign-off run, and the top's early sign-off run on its synthesized netlist |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the project's own checks (hours) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/` |
-| `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier |
-| `make top-eco` | the top's ECO on its routed database, to GDS (`make top-eco-run TOP_ECO_SOURCE=FOLDER` starts from a routed top kept elsewhere); `TOP_FINAL_VARIANT=eco` makes the views and checks read its result, and `signoff run signoff/snoop_filter.toml -D variant=eco` judges it |
-| `make check-own`, `make scan-shift`, `make flat-timing` | the project's own checks of what the sign-off command does not measure |
+| `make signoff` | both revisions of both levels from their sources to GDS, `signoff run` on each, and the project's own checks (hours) |
+| `make handoff` | the hand-off views of both revisions (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/rev_a/` and `rev_b/`, and the pin comparison |
+| `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier; `REVISION=b` builds Rev B |
+| `make top-eco` | the top's ECO on its routed database, to GDS (`make top-eco-run TOP_ECO_SOURCE=FOLDER` starts from a routed top kept elsewhere); `TOP_FINAL_VARIANT=eco` makes the views and checks read its result, and `signoff run signoff/snoop_filter.toml -D variant=eco` judges it; it does not yet route to the end (see Open) |
+| `make check-own`, `make scan-shift`, `make flat-timing` | the project's own checks of what the sign-off command does not measure, among them `check-ir-spread` and `check-m4-pads`, which stand in for the two sign-off checks listed as tool limits |
+| `make compare-pins` | the pins of both revisions' abstracts and routed DEF, against the Rev B rules |
 | `make bench-busy-slice` | the bench's `fill_storm` run alone, with the busy-slice phase of review row R12 |
-| `make top-bumps` | the top's bump feed points written again from the routed top's straps, to compare with `signoff/snoop_filter.toml` |
+| `make top-bumps` | the top's bump feed points written again from the routed top's straps, to compare with `signoff/snoop_filter.common.toml` |
 | `make model` | the Murphi protocol models, about 16 minutes |
 
 `build/` may be a link to a cache folder. Each stage of either level keeps its results while the content
 of its inputs, and of every earlier stage's, is unchanged (`flow/common/stage_sums.tcl`). Results repeat
 only at the same thread counts: the slice runs at 12, the top at 8 (`TOP_CORES`) and its detailed routing
-and finish at 14 (`TOP_ROUTE_CORES`).
+and finish at 14 (`TOP_ROUTE_CORES`). `make signoff` keeps these counts for both revisions, and builds
+the Rev A top and the whole of Rev B side by side once Rev A's netlists exist, so the machine is shared
+but each run gives the same result as alone. On this machine the Rev A slice reached GDS in about 15 minutes
+(slice_route_5) and the top in 2 hours 36 minutes (top_route_3, beside other runs), and each level's
+sign-off run takes 25 to 45 minutes, so both revisions side by side are expected to take four to six
+hours. No clean run of both revisions has been made yet.
 
 ## Layout of the repository
 
