@@ -15,7 +15,7 @@ and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top
 
 ## Status
 
-Rev A is built to GDS at both levels; Rev B's scripts are written and its partition is placed. Not
+Rev A is built to GDS at both levels; Rev B's scripts are written and its partition is routed. Not
 signed off as a whole: the partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
 
 - The partition gives SIGNOFF PASS (signoff_slice_8 on slice_route_5, which rebuilt slice_route_4 from
@@ -33,9 +33,8 @@ signed off as a whole: the partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
   buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump.
 - The partitions' registers now stand within 25 ps of the top's at SS and at FF on the routed,
   extracted top, and flat timing passes at FF in both modes.
-- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition is placed at
-  55.37% starting utilization; it is not routed to the end or signed off, and the Rev B top is not
-  built.
+- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition starts at
+  55.37% utilization and is routed clean (slice_revb_3, `runs/rev_b.rst`); the Rev B top is not built.
 
 Figures come from the runs named in the table (see `runs/`): the slice from slice_route_5 and
 signoff_slice_8, and the top from top_route_3, signoff_top_3 and our checks on them. This README's
@@ -111,7 +110,7 @@ commit holds the configurations they were judged with.
 - The slice's register skew at SS is 64.0 ps against our 60 ps margin.
 - The IR sum is over 2% on sign-off's figures, and with the tiled top (2.11% and 2.44%).
 - Rev B:
-  - The partition is not routed to the end and not signed off.
+  - The partition is routed; its sign-off run had not finished at this commit.
   - The top is not built.
   - The Rev B hand-off views and release 1.0 wait for both.
 - Seven mutants survive, each read in `runs/mutants.rst`; two (4 and 98) could be caught only by a
@@ -123,6 +122,9 @@ commit holds the configurations they were judged with.
   the slice, so the comment was left until the next slice change.
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
+
+CI (`make test`) passed in a fresh clone with an empty HOME at commit af50899, in 22 minutes beside
+the top's sign-off run and the Rev B partition's routing.
 
 ### RTL freeze
 
