@@ -20,3 +20,28 @@ The partition
   abstract and views; its registers' mean clock arrival is 232.6 ps late at SS (Rev A 236.1 ps).
 
 The top of Rev B has not been built.
+
+signoff_slice_revb_1
+--------------------
+
+The whole sign-off run of slice_revb_3 (``signoff/filter_slice_revb.toml``) was read at the landing
+with its mutant check still running. Three checks fail that pass in Rev A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - Rev A (signoff_slice_8)
+     - Rev B (signoff_slice_revb_1)
+   * - slew over 0.32 ns
+     - none
+     - 89 pins at SS, 44 at TT (worst 0.359 ns, in table 7's update queue)
+   * - hold at FF
+     - +3.0 ps
+     - -2.4 ps on one scan input (``advance`` to table 5's queue entry 0)
+   * - static drop, VDD / VSS
+     - 0.52% / 0.46%
+     - 0.70% / 0.63% (limit 0.6%)
+
+The narrower core packs the same cells 9% denser, and the drop lies at a clock leaf and an SRAM clock
+buffer between the SRAM groups. None of the three has been worked on yet.

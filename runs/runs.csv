@@ -71,3 +71,4 @@ flat_timing_top_route_3,2026-12-24,af50899,snoop_filter,flat timing at SS and FF
 scan_shift_top_route_3,2026-12-24,af50899,snoop_filter,scan shift on the routed top (pass),48,45420,,,,,,,,top_route.rst
 slice_revb_1,2026-12-24,5bb7e59,filter_slice,placement (starting utilization 55.37%; the run was cut by a stage-sum check run beside it),48,25030,,,,,,,55.37,slice_route.rst
 slice_revb_3,2026-12-24,7e1a344,filter_slice,GDS and views (Rev B),48,25030,,,,0,,,55.37,rev_b.rst
+signoff_slice_revb_1,2026-12-24,43439fb,filter_slice,sign-off of Rev B read before its mutants ended (slew 89 pins; hold -2.4 ps; ir 0.70%),48,25030,,,-2.4,0,0,,55.37,rev_b.rst

@@ -110,7 +110,9 @@ commit holds the configurations they were judged with.
 - The slice's register skew at SS is 64.0 ps against our 60 ps margin.
 - The IR sum is over 2% on sign-off's figures, and with the tiled top (2.11% and 2.44%).
 - Rev B:
-  - The partition is routed; its sign-off run had not finished at this commit.
+  - The partition is routed, and its sign-off run (read at landing, mutants still running) fails
+    slew (89 pins), hold (-2.4 ps on one scan input) and static drop (0.70% against 0.6%);
+    `runs/rev_b.rst`.
   - The top is not built.
   - The Rev B hand-off views and release 1.0 wait for both.
 - Seven mutants survive, each read in `runs/mutants.rst`; two (4 and 98) could be caught only by a
