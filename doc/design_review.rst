@@ -239,6 +239,21 @@ carries each fix. A later change to the architecture is reviewed the same way an
        spine crossing (about 2.4 ps at SS).
      - The top's global routing, IR drop and skew on the 64 um spine (``runs/top_route.rst``) and the
        sign-off run of the top.
+   * - R21
+     - major
+     - Rev B partition grid. signoff_slice_revb_1 read 0.70% of drop on VDD and 0.63% on VSS against the
+       partition's 0.6%. A core M5 strap that enters an SRAM halo is removed over the macro's whole column,
+       so the rails beside a halo ran up to 5.4 um past their last via, and the M2 to M5 stacks on the last
+       rail under each lower SRAM were dropped (16 PDN-0195 warnings).
+     - In Rev B only, the SRAM grid's halo is 0.9 um above and below the macro, and each halo side that
+       faces rows gets an M5 pair 0.1 um outside it, unless a core pair lies 0.2 to 1.0 um from the halo.
+       No strap comes nearer than 1.06 um to an SRAM. The M6 pins, the abstract, the IR split and the M7
+       reservation do not change. The pairs add about 40% more M2 to M5 stacks, four of them 1.1 um from
+       an SRAM's pin edge. Rev A keeps the grid it was signed off with (0.52% and 0.46%), which loses the
+       same stacks.
+     - Regenerating the grid on copies of the routed Rev B layout gave an estimated 0.26% and 0.19%, with
+       no PDN-0195 warning. The Rev B rebuild (slice_revb_4) must route with no DRC marker, its sign-off
+       must read the drop, and the pin comparison must show the M6 pins unchanged.
 
 The reviewers also checked these points and found them sound: a fill and a snoop for one line in the same
 cycle, holding a fill in the window until older lookups have compared, one read-modify-write per table

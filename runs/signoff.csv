@@ -28,6 +28,35 @@ filter_slice,setup_slack_ns,0.023139
 filter_slice,synth_cells,25030
 filter_slice,timed_endpoints,31812
 filter_slice,wire_length_um,180579
+filter_slice_revb,bench_backpressure_recovery_cycles,18
+filter_slice_revb,bench_busy_slice_fill_loop_max_cycles,12
+filter_slice_revb,bench_busy_slice_fills_per_cycle,0.25
+filter_slice_revb,bench_cycles,11399
+filter_slice_revb,bench_epoch_advances,2
+filter_slice_revb,bench_epoch_advances_starved,1
+filter_slice_revb,bench_fill_storm_updates_per_cycle,3.68
+filter_slice_revb,bench_idle_latency_cycles,8
+filter_slice_revb,bench_insert_drops,2075
+filter_slice_revb,bench_insert_flood_updates_per_cycle,1
+filter_slice_revb,bench_peak_one_slice_snoops_per_cycle,1
+filter_slice_revb,bench_peak_random_snoops_per_cycle,3.3
+filter_slice_revb,bench_peak_snoops_per_cycle,4
+filter_slice_revb,bench_snoops_per_cycle,3
+filter_slice_revb,bench_update_backlog_max,0
+filter_slice_revb,bench_updates_per_cycle,2
+filter_slice_revb,bench_workload_mean_latency_cycles,10.23
+filter_slice_revb,cell_area_um2,5404.7
+filter_slice_revb,core_area_um2,18640.3
+filter_slice_revb,die_area_um2,19239.4
+filter_slice_revb,excepted_endpoints,0
+filter_slice_revb,exceptions,4
+filter_slice_revb,hold_slack_ns,-0.002372
+filter_slice_revb,period_ns,0.889
+filter_slice_revb,power_mw,53.7816
+filter_slice_revb,setup_slack_ns,0.013325
+filter_slice_revb,synth_cells,25030
+filter_slice_revb,timed_endpoints,31812
+filter_slice_revb,wire_length_um,178413
 snoop_filter,bench_backpressure_recovery_cycles,18
 snoop_filter,bench_busy_slice_fill_loop_max_cycles,12
 snoop_filter,bench_busy_slice_fills_per_cycle,0.25

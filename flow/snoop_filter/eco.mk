@@ -6,6 +6,7 @@
 # "eco", which the final report and the GDS merge then finish. top-eco-run starts from the routed
 # top in TOP_ECO_SOURCE without rebuilding it, and runs again whenever the content of its scripts,
 # the routed top, its parasitics or the partition's abstract changes.
+TOP_ECO_CORES ?= 8
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/eco
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_SPEF ?= $(TOP_ECO_SOURCE)/6_final.spef
@@ -24,10 +25,10 @@ top-eco-run:
 	fi; \
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/snoop_filter/eco $(TOP_BUILD)/reports/asap7/snoop_filter/eco \
 		$(TOP_BUILD)/objects/asap7/snoop_filter/eco; \
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/snoop_filter/eco.tcl NUM_CORES=$(TOP_ROUTE_CORES) \
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/snoop_filter/eco.tcl NUM_CORES=$(TOP_ECO_CORES) \
 		ECO_SOURCE=$(abspath $(TOP_ECO_SOURCE)) ECO_SPEF=$(abspath $(TOP_ECO_SPEF)) \
 		PROJECT_FLOW_DIR=$(CURDIR)/flow/snoop_filter ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
 		RUN_LOG_NAME_STEM=6_eco && \
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/snoop_filter/eco_abstract.tcl RUN_LOG_NAME_STEM=6_eco_abstract && \
-	$(TOP_FLOW) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES) do-6_report do-gds && \
+	$(TOP_FLOW) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) do-6_report do-gds && \
 	echo $$sum > $(TOP_ECO_RESULTS)/eco.sha1

@@ -56,17 +56,28 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Only new and resized cells move in legalisation.
+# Only new and resized cells move in legalisation, and they keep one site clear on each side, so
+# that no pin of a routed cell loses access to a new neighbour.
 set locked {}
+set eco_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName] \
     && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![$inst isFixed]} {
+    lappend eco_cells $inst
   }
 }
+set eco_sta_cells {}
+foreach inst $eco_cells {
+  lappend eco_sta_cells {*}[get_cells -quiet [$inst getName]]
+}
+puts "ECO: [llength $eco_sta_cells] new or resized cells legalised with one site clear on each side"
+set_placement_padding -instances $eco_sta_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $eco_sta_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -105,9 +116,25 @@ puts "ECO: $new_cells new cells, $changed nets to route again"
 # The global router starts from the routed top under the flow's own layer settings and blockages.
 # It runs after repair, since a router that follows repair's moves stops on this database
 # (GRT-0703), and each changed net is reconnected once it runs, so that only those nets get new
-# guides. Detailed routing then leaves every other net's wires as they are. A top that needs no
-# repair is not routed again.
+# guides. A top that needs no repair is not routed again.
+#
+# Detailed routing on this top rips up and routes every net that has guides, whether or not its
+# wires are kept (top_eco_3 to top_eco_6), and the kept wires took every access point of some
+# pins beside the changes (DRT-1231 on a tracker flop's D or SE pin). Every signal wire is
+# therefore destroyed and the guides kept, so the router starts as the flow's own routing does.
 if {$changed > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed further nets destroyed, guides kept"
   source $::env(PROJECT_FLOW_DIR)/global_route.tcl
   global_route -start_incremental
   foreach net $changed_nets {
@@ -121,8 +148,29 @@ if {$changed > 0} {
   source $::env(PROJECT_FLOW_DIR)/global_route_end.tcl
 
   # DETAILED ROUTING
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1 \
-    -droute_end_iter 64
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1 \
+    -droute_end_iter 64} message]} {
+    # A pin without an access point: the cells beside its own cell, and whether the ECO made them.
+    puts "ECO: detailed routing stopped: $message"
+    if {[regexp {Pin (\S+)/\S+ does not have access point} $message -> inst_name]} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < [$box xMin] - 2000 || [$obox xMin] > [$box xMax] + 2000 \
+            || [$obox yMax] < [$box yMin] - 300 || [$obox yMin] > [$box yMax] + 300} {
+            continue
+          }
+          set name [$other getName]
+          set origin [expr {[dict exists $cells_before $name] ? ([dict get $cells_before $name] eq \
+            [[$other getMaster] getName] ? "kept" : "resized") : "new"}]
+          puts "ECO:   beside it: $name [[$other getMaster] getName] [$other getLocation] $origin"
+        }
+      }
+    }
+    error "ECO: detailed routing did not finish"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

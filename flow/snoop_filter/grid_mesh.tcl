@@ -30,6 +30,37 @@ proc ::eco_template {block via} {
       return $other
     }
   }
+  # No plain via of that size was drawn (Rev B): the bar via gets square cuts, its M6 pad keeps
+  # its length, and the M7 pad takes the enclosure of a plain via of the same cut layer.
+  foreach other [$block getVias] {
+    if {![$other hasParams]} {
+      continue
+    }
+    set other_params [$other getViaParams]
+    if {[string match "${prefix}_*" [$other getName]] && [$other_params getXCutSpacing] > 0 \
+      && [$other_params getYCutSpacing] > 0 && [$other_params getXCutSize] == $::cut_size} {
+      set name "plain_[$via getName]"
+      set plain [$block findVia $name]
+      if {$plain ne "NULL"} {
+        return $plain
+      }
+      $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] + ([$params getXCutSize] - $::cut_size) / 2}]
+      $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] + ([$params getYCutSize] - $::cut_size) / 2}]
+      $params setXCutSize $::cut_size
+      $params setYCutSize $::cut_size
+      $params setXCutSpacing [expr {$::cut_pitch - $::cut_size}]
+      $params setYCutSpacing [expr {$::cut_pitch - $::cut_size}]
+      $params setXTopEnclosure [$other_params getXTopEnclosure]
+      $params setYTopEnclosure [$other_params getYTopEnclosure]
+      set plain [odb::dbVia_create $block $name]
+      set rule [$via getViaGenerateRule]
+      if {$rule ne "NULL"} {
+        $plain setViaGenerateRule $rule
+      }
+      $plain setViaParams $params
+      return $plain
+    }
+  }
   error "no plain via beside [$via getName] to copy"
 }
 
