@@ -44,4 +44,79 @@ with its mutant check still running. Three checks fail that pass in Rev A:
      - 0.70% / 0.63% (limit 0.6%)
 
 The narrower core packs the same cells 9% denser, and the drop lies at a clock leaf and an SRAM clock
-buffer between the SRAM groups. None of the three has been worked on yet.
+buffer between the SRAM groups.
+
+Fixes in the partition's flow
+-----------------------------
+
+- Slew. The 89 pins are the loads of one net in table 7's update queue: a BUFx10 (``place2625``)
+  drives 116 NAND inputs over 12 x 16 um. Repair after global routing had no slew margin in the
+  partition's flow; Rev B's now keeps 20%.
+- Static drop. Only 11 cells on VDD and 2 on VSS lie over 4.2 mV, all at two clock buffers. The
+  grid was solved again on copies of the routed layout, with sign-off's layer resistances and cell
+  powers (the copy reads exactly sign-off's 4.87 and 4.42 mV), and the drop divided along its path.
+  About 90% of each lies in 5 to 14 um of 0.018 um M1/M2 rail with no M2 to M5 via near it:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - spot
+       - cause
+       - rail to the nearest via
+     * - ``clkbuf_leaf_11_core_clk``, VDD 4.87 mV
+       - the core M5 straps stop 0.072 um below the SRAM halo, 0.011 um into the last rail under
+         table 3's SRAM, and pdngen drops the stacks there (16 PDN-0195 warnings)
+       - 12.8 and 14.1 um (4.3 mV)
+     * - ``sram_clkbuf_29322``, VSS 4.42 mV
+       - the core straps that fall in table 6's halo are removed over the whole column, so the rails
+         beside the halo end 5.3 um past their last via
+       - 4.8 um (4.0 mV)
+
+  Rev B's grid holds the SRAM grid's halo to 0.9 um above and below the macro, which keeps those
+  stacks, and adds an M5 pair 0.1 um outside each halo side that faces rows (six pairs in Rev B). On
+  the copies this read 1.85 mV (0.26%) on VDD and 1.31 mV (0.19%) on VSS. Widening every core strap
+  instead read 0.67% and 0.56%. The change was read against the requirements before the run (review
+  row R21). The M6 pins and the abstract do not change. Rev A keeps its signed-off grid, which loses
+  the same stacks (14 PDN-0195 warnings) but passes at 0.52%.
+- Hold. A 20 ps hold margin for the one scan input at -2.4 ps stopped slice_revb_4 after the tree:
+  repair had inserted 5,866 hold buffers when it reached its limit (RSZ-0060). The SRAMs' write-data
+  inputs alone start up to 59 ps short of hold after the tree (slice_revb_5), and Rev A's partition
+  took 4,042 hold buffers there at 10 ps. Hold keeps Rev A's 10 ps.
+  slice_revb_5 runs with the slew margin and the new grid.
+
+The top of Rev B
+----------------
+
+The first Rev B top floorplan stopped in the grid's via split::
+
+    Error: pdn.tcl, 9 no plain via beside via6_7_1600_288_3_12_114_114 to copy
+
+Every V6 via that pdngen drew under Rev B's M9 straps is a bar via (cuts 0.288 um long, overlapping),
+and the split copies a plain via of the same height, which Rev A's grid happens to hold
+(``via6_7_264_288_3_2``). The split now makes the plain via from the bar via when none exists (square
+cuts on the same pitch, the M6 pad as long as before, and the M7 enclosure of a plain V6 via). Rev A
+does not reach that branch.
+
+top_revb_trial, a trial build at three threads on slice_revb_3's views, then ran to global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Rev A (top_route_3)
+     - Rev B (top_revb_trial)
+   * - hold buffers after the tree
+     - 7,674
+     - 7,614
+   * - global routing overflow
+     - none
+     - none (M3 39.2%, M7 16.8% used)
+   * - setup endpoints repaired after global routing
+     - 435, to +35.1 ps
+     - 290, to +35.1 ps
+   * - hold after global routing
+     - +10.0 ps
+     - +10.0 ps
+
+The trial is not a result of the flow (other thread count, earlier partition views). The top of Rev B
+is built by ``make top-final REVISION=b`` once the partition's views are written.

@@ -129,3 +129,63 @@ destroyed as well, routed the whole top again (6,635 markers at 30% of its first
 stopped. The ECO stage stays as it was committed (changed nets only, after repair), and it is not part
 of ``make signoff``: a pin whose every access point is taken by kept wires needs those wires cleared
 too, in a fresh session, and that is not written yet.
+
+Where the setup path lost 55 ps
+-------------------------------
+
+signoff_top_3 read -19.1 ps on four paths from ``u_slice0/rsp_tag[3]`` into the enables of result-table
+clock gates, which global routing's repair on top_route_3 had left at +35.7 ps (its margin was 35 ps).
+The same path, timed again on top_route_3's global routing database with the flow's own estimate
+(probe on ``5_1_grt.odb``, global routing run again in the session), against sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - global routing estimate
+     - sign-off
+     - change in slack
+   * - launch clock at ``u_slice0/core_clk``
+     - 323.0 ps
+     - 312.5 ps
+     - +10.5 ps
+   * - partition's clock-to-output
+     - 350.9 ps
+     - 348.9 ps
+     - +2.0 ps
+   * - ``place10079`` (BUFx3) and its wire to ``_41931_`` (INVx1)
+     - 64.2 + 94.7 ps, 24.2 fF
+     - 55.0 + 137.7 ps, 31.3 fF
+     - -33.8 ps
+   * - the five gates after it
+     - 331.1 ps
+     - 348.8 ps
+     - -17.7 ps
+   * - capture clock at the gate, less reconvergence pessimism
+     - 392.6 ps
+     - 380.1 ps
+     - -12.5 ps
+   * - setup time
+     - 53.0 ps
+     - 53.5 ps
+     - -0.5 ps
+
+Most of the loss is one wire: the buffer beside the partition's pin drives 31 fF where the estimate
+had 24 fF, with more resistance, so the inverter after it sees 109 ps of slew instead of 81 ps and
+the slower edge carries on through the next five gates. The clock gate's own clock comes 13 ps
+earlier after routing. A wider margin would only have moved the problem to other paths, so the
+remaining misses are repaired on the extracted wires.
+
+top_eco_6 and top_eco_7
+-----------------------
+
+top_eco_6 ran on top_route_3 with new and resized cells legalised one site clear of their neighbours.
+Repair read -19.05 ps of setup and -1.84 ps of hold (the flow's constraints, with the shift paths),
+and left +17.92 ps and +10.01 ps: 11 buffers and 18 resized cells for slew, 144 hold buffers,
+155 new cells and 370 changed nets. Detailed routing again routed every net, not only the changed
+ones (709 markers at 30% of its first pass), and stopped after ten minutes::
+
+    [ERROR DRT-1231] Pin u_snoop_tracker.g_port\[1\].g_slot\[9\].stored\[15\]$_DFF_P_/SE does not have access point
+
+Since the router takes up every net with guides in any case, top_eco_7 destroys every signal wire
+after repair and keeps the guides, so that detailed routing starts as the flow's own routing does.

@@ -128,3 +128,44 @@ reads 1.98% on VSS at the same north-east corner, and 1.59% on VDD (11.1 mV) at
 ``sram_clkbuf_50448`` (190.9, 197.9 um). That buffer is one that ``flow/common/post_cts.tcl`` put beside
 a tracker SRAM's clock pin, in the 16 um channel between the two SRAMs. On top_route_2 the worst VDD
 tile reading lay elsewhere (1.23%); why a cell in that channel drops 11.1 mV has not been analysed yet.
+
+The VDD spot in the tracker channel
+-----------------------------------
+
+The tiled VDD solve of top_route_3 was written out as a resistor network (493,749 nodes) and solved
+again outside OpenROAD, which gives the check's 11.13 mV at ``sram_clkbuf_50448``. The rows in the
+channel between the tracker SRAMs' halos are 7.9 um long (x 190.40 to 198.34 um). At the spine's
+6.144 um M5 pitch only one strap pair crosses them (x 195.3 and 195.7 um); the pair to the west stands
+1 um short of the rows' ends. ``flow/common/post_cts.tcl`` puts both SRAM clock buffers (BUFx12,
+59 uA together) at the rows' west end, 4.8 um of M1/M2 rail from that one feed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - drop at its end
+     - share
+   * - bump at (180, 180) through M9 to the stack near (192.5, 191.5)
+     - 1.70 mV
+     - 1.70 mV
+   * - M8 and V8
+     - 2.22 mV
+     - 0.52 mV
+   * - stack from M8 to M5
+     - 2.46 mV
+     - 0.24 mV
+   * - M5 strap, 6.4 um to the row
+     - 3.37 mV
+     - 0.91 mV
+   * - rail vias and 4.8 um of M1/M2 rail to the buffer
+     - 11.13 mV
+     - 7.76 mV
+
+Two fixes were estimated by solving again only a box round the channel (x 172 to 212, y 160 to 212 um)
+with its edges held at the whole solution: a copy of the channel's M5 pair one reservation gap to the
+west, or both buffers 4.3 um east beside the strap. Either leaves the buffer at 4.8 to 6.1 mV, and the
+worst VDD cell becomes ``clkbuf_leaf_134_core_clk`` at 8.98 mV (1.28%). Neither estimate is a run of
+our check, and neither touches the VSS corner, whose tiles read 13.8 mV (u_slice3, north-east) and
+12.3 mV (u_slice1, south-east), about 65 um from the nearest VSS bumps. Scaled from the VDD split at the
+same tile, about 11 of the 13.8 mV lie in the M9 and M8 mesh, which is at the deck's widest; the VSS
+split itself was not measured. Nothing was changed in the grid.

@@ -82,13 +82,12 @@ export PROJECT_FLOW_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -balance_levels
 export HOLD_SLACK_MARGIN = 10
 # Rev B's denser core (55.4% against 50.7% at the start) left 89 pins of one 116-load net in a
-# table's queue at up to 0.359 ns of slew against 0.32, and one scan input 2.4 ps short of hold at
-# FF, which the flow had repaired to 10 ps (signoff_slice_revb_1). Rev B's repair therefore
-# keeps a 20% slew margin and a 20 ps hold margin, which also leaves the 4 to 6 ps that flat
-# timing takes from hold inside a block. Rev A keeps the settings it was signed off with.
+# table's queue at up to 0.359 ns of slew against 0.32 (signoff_slice_revb_1), so Rev B's repair
+# keeps a 20% slew margin. A 20 ps hold margin, tried for the one scan input that missed hold at
+# FF by 2.4 ps there, stopped at the repair's buffer limit after the tree (5,866 hold buffers,
+# RSZ-0060, slice_revb_4), so hold keeps Rev A's 10 ps margin.
 ifeq ($(REVISION),b)
 export SLEW_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
 endif
 # Routing read a port path 2.7 ps worse than global routing had repaired it to (signoff_slice_6),
 # so setup repair keeps a margin.
