@@ -82,7 +82,38 @@ Fixes in the partition's flow
   repair had inserted 5,866 hold buffers when it reached its limit (RSZ-0060). The SRAMs' write-data
   inputs alone start up to 59 ps short of hold after the tree (slice_revb_5), and Rev A's partition
   took 4,042 hold buffers there at 10 ps. Hold keeps Rev A's 10 ps.
-  slice_revb_5 runs with the slew margin and the new grid.
+
+slice_revb_5 and signoff_slice_revb_2
+-------------------------------------
+
+slice_revb_5 built the partition with the slew margin and the new grid: no PDN-0195 warning, the same
+55.37% starting utilization (our floorplan check), and detailed routing clean in 8 passes (10,953,
+1,638, 1,227, 64, 19, 11, 11, 0; 52 minutes at 12 threads). Its registers' mean clock arrival is
+230.9 ps late at SS and 126.9 ps early at FF. Its whole sign-off run gives SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff_slice_revb_1
+     - signoff_slice_revb_2
+   * - setup at SS
+     - +47.3 ps
+     - +34.7 ps
+   * - hold at FF
+     - -2.4 ps
+     - +5.7 ps (``scan_in[0]`` to the scheduler)
+   * - slew over 0.32 ns
+     - 89 pins
+     - none (worst 0.287 ns)
+   * - static drop, VDD / VSS
+     - 0.70% / 0.63%
+     - 0.25% / 0.22%
+   * - mutants, all / control
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+
+The DRC deck ran on 42 of the die's 208 windows, as sign-off samples them.
 
 The top of Rev B
 ----------------

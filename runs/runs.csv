@@ -72,3 +72,7 @@ scan_shift_top_route_3,2026-12-24,af50899,snoop_filter,scan shift on the routed 
 slice_revb_1,2026-12-24,5bb7e59,filter_slice,placement (starting utilization 55.37%; the run was cut by a stage-sum check run beside it),48,25030,,,,,,,55.37,slice_route.rst
 slice_revb_3,2026-12-24,7e1a344,filter_slice,GDS and views (Rev B),48,25030,,,,0,,,55.37,rev_b.rst
 signoff_slice_revb_1,2026-12-24,43439fb,filter_slice,sign-off of Rev B read before its mutants ended (slew 89 pins; hold -2.4 ps; ir 0.70%),48,25030,,,-2.4,0,0,,55.37,rev_b.rst
+slice_revb_4,2026-12-24,6383382,filter_slice,clock tree (stopped at the hold repair's buffer limit with a 20 ps margin),48,25030,,,,,,,55.37,rev_b.rst
+top_revb_trial,2026-12-24,6383382,snoop_filter,global routing (trial at 3 threads on slice_revb_3's views; setup +35.1 ps and hold +10.0 ps under the flow's estimate),48,45420,35.1,,10.0,0,,,,rev_b.rst
+slice_revb_5,2026-12-24,8273153,filter_slice,GDS and views (Rev B; 20% slew margin and SRAM-edge straps),48,25030,,,,0,0,,55.37,rev_b.rst
+signoff_slice_revb_2,2026-12-24,8273153,filter_slice,sign-off of Rev B (SIGNOFF PASS; ir 0.25% VDD),48,25030,34.7,,5.7,0,0,,55.37,rev_b.rst
