@@ -118,7 +118,10 @@ Measured in Rev A (runs signoff_slice_8 and signoff_top_3):
 
 The top's figures miss its 1.4%. The tiled estimate errs high, since it leaves out the partition's own
 grid; its VDD worst lies at a clock buffer between the tracker SRAMs in the spine, and its VSS worst at
-the north-east corner, 40 to 60 um from the nearest VSS bump of the array above. Rev B has not been
+the north-east corner, 40 to 60 um from the nearest VSS bump of the array above.
+
+Rev B's partition has an M5 strap pair beside each SRAM halo side that faces rows, and reads 0.25%
+(1.7 mV) on VDD and 0.22% (1.5 mV) on VSS at sign-off (signoff_slice_revb_2). Rev B's top has not been
 analysed yet.
 
 Port drivers and loads

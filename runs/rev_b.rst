@@ -149,5 +149,11 @@ top_revb_trial, a trial build at three threads on slice_revb_3's views, then ran
      - +10.0 ps
      - +10.0 ps
 
-The trial is not a result of the flow (other thread count, earlier partition views). The top of Rev B
-is built by ``make top-final REVISION=b`` once the partition's views are written.
+The trial is not a result of the flow (other thread count, earlier partition views).
+
+top_revb_1 built the top of Rev B from slice_revb_5's views with the flow's thread counts: 7,599 hold
+buffers after the tree, no global routing overflow (26.7% of the resources used), and setup repaired
+to +35.1 ps and hold to +10.0 ps under the flow's estimate (409 setup endpoints repaired). Our checks
+on it: the channel between the northern partitions is 8.0 um (limit 12 um), the margins 4 um, and the
+top's own cells take 35.8% of the core outside the partitions. Its detailed routing was stopped after
+15 minutes to leave the machine's memory to the Rev A top's ECO; the top of Rev B is not routed.

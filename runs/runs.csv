@@ -76,3 +76,7 @@ slice_revb_4,2026-12-24,6383382,filter_slice,clock tree (stopped at the hold rep
 top_revb_trial,2026-12-24,6383382,snoop_filter,global routing (trial at 3 threads on slice_revb_3's views; setup +35.1 ps and hold +10.0 ps under the flow's estimate),48,45420,35.1,,10.0,0,,,,rev_b.rst
 slice_revb_5,2026-12-24,8273153,filter_slice,GDS and views (Rev B; 20% slew margin and SRAM-edge straps),48,25030,,,,0,0,,55.37,rev_b.rst
 signoff_slice_revb_2,2026-12-24,8273153,filter_slice,sign-off of Rev B (SIGNOFF PASS; ir 0.25% VDD),48,25030,34.7,,5.7,0,0,,55.37,rev_b.rst
+top_eco_6,2026-12-24,6383382,snoop_filter,ECO on top_route_3 (repair +17.9 ps setup and +10.0 ps hold in session; detailed routing stopped on DRT-1231),48,45420,17.9,,10.0,,,,,top_eco.rst
+top_eco_7,2026-12-24,6383382,snoop_filter,ECO on top_route_3 routed from guides (0 markers after 8 passes; 155 new nets without guides left unrouted),48,45420,,,,,0,,,top_eco.rst
+signoff_top_4,2026-12-24,88d50d8,snoop_filter,sign-off of top_eco_7 stopped after 26 checks (slack met; slew 8 pins; 155 nets open),48,45420,,,,,,,,top_eco.rst
+top_revb_1,2026-12-24,8273153,snoop_filter,global routing (Rev B; routing stopped for memory),48,45420,35.1,,10.0,0,,,,rev_b.rst

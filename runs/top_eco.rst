@@ -189,3 +189,28 @@ ones (709 markers at 30% of its first pass), and stopped after ten minutes::
 
 Since the router takes up every net with guides in any case, top_eco_7 destroys every signal wire
 after repair and keeps the guides, so that detailed routing starts as the flow's own routing does.
+
+top_eco_7 routed the top clean in 8 passes (29,993 markers after the first, 0 after the last; 3 hours
+at 8 threads beside other runs). Its sign-off run (signoff_top_4) met setup and hold at every corner
+and left 8 slew misses at SS (worst ``_47670_/Y`` 0.327 ns, from 30), but found 155 nets open, each a
+net that repair had made (``load_slew18808``, ``hold18867`` and the like)::
+
+    fail opens: 155 of 56742 signal nets open: net18808 (_54969_/A on M1 at 221.859 194.790 um does not reach _54963_/A), ...
+
+Incremental global routing gave those nets no guides, and detailed routing leaves a net without
+guides unrouted without a warning. The run was stopped once the next ECO had started (it removes
+the ECO's results), so its DRC did not run.
+
+top_eco_8
+---------
+
+The ECO now:
+
+- times repair on sign-off's own extraction of the routed top at SS and FF (``signoff run
+  --only parasitics``), where top_eco_7 read the flow's extraction, under which the 8 pins above were
+  within the 10% slew margin;
+- destroys every signal wire after repair and routes the top again from pin access, global routing
+  and detailed routing, as the flow does, so every net gets guides;
+- runs at the top's routing thread count (14).
+
+top_eco_8 was running at the landing.

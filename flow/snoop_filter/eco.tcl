@@ -18,7 +18,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # PLACES BEFORE REPAIR
 # Fillers leave room for new and larger cells and come back after routing. Each net's pins and
-# their cells' places are noted, so that the nets that repair changes lose their wires.
+# their cells' places are noted, so that the changed nets can be counted.
 remove_fillers
 proc ::net_signature {net} {
   set pins {}
@@ -41,12 +41,12 @@ foreach inst [$block getInsts] {
 }
 
 # PARASITICS
-# Timing reads the flow's extraction of the routed top, and nets that repair changes are estimated
-# from their placement.
+# Timing reads sign-off's own extraction of the routed top at each corner, and nets that repair
+# changes are estimated from their placement. With the flow's extraction, 8 slew misses that
+# sign-off reads were left (top_eco_7).
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
@@ -88,21 +88,14 @@ report_check_types -max_slew -max_capacitance -violators
 
 # CHANGED NETS
 set changed 0
-set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [::net_signature $net]} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [::net_signature $net]} {
+    incr changed
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend changed_nets $net
-  incr changed
 }
 set new_cells 0
 foreach inst [$block getInsts] {
@@ -110,20 +103,16 @@ foreach inst [$block getInsts] {
     incr new_cells
   }
 }
-puts "ECO: $new_cells new cells, $changed nets to route again"
+puts "ECO: $new_cells new cells, $changed nets changed"
 
-# GLOBAL ROUTING OF THE CHANGED NETS
-# The global router starts from the routed top under the flow's own layer settings and blockages.
-# It runs after repair, since a router that follows repair's moves stops on this database
-# (GRT-0703), and each changed net is reconnected once it runs, so that only those nets get new
-# guides. A top that needs no repair is not routed again.
-#
+# ROUTING
 # Detailed routing on this top rips up and routes every net that has guides, whether or not its
-# wires are kept (top_eco_3 to top_eco_6), and the kept wires took every access point of some
-# pins beside the changes (DRT-1231 on a tracker flop's D or SE pin). Every signal wire is
-# therefore destroyed and the guides kept, so the router starts as the flow's own routing does.
+# wires are kept (top_eco_3 to top_eco_6), and kept wires took every access point of some pins
+# beside the changes (DRT-1231). Incremental global routing gave the new nets no guides, so
+# detailed routing left 155 of them unrouted without an error (top_eco_7). The ECO therefore
+# destroys every signal wire and routes the top again as the flow does, from pin access on. A top
+# that needs no repair is not routed again.
 if {$changed > 0} {
-  set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -131,46 +120,15 @@ if {$changed > 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr destroyed
     }
   }
-  puts "ECO: wires of $destroyed further nets destroyed, guides kept"
+  pin_access
   source $::env(PROJECT_FLOW_DIR)/global_route.tcl
-  global_route -start_incremental
-  foreach net $changed_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
   source $::env(PROJECT_FLOW_DIR)/global_route_end.tcl
-
-  # DETAILED ROUTING
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1 \
-    -droute_end_iter 64} message]} {
-    # A pin without an access point: the cells beside its own cell, and whether the ECO made them.
-    puts "ECO: detailed routing stopped: $message"
-    if {[regexp {Pin (\S+)/\S+ does not have access point} $message -> inst_name]} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-      if {$inst ne "NULL"} {
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-          set obox [$other getBBox]
-          if {[$obox xMax] < [$box xMin] - 2000 || [$obox xMin] > [$box xMax] + 2000 \
-            || [$obox yMax] < [$box yMin] - 300 || [$obox yMin] > [$box yMax] + 300} {
-            continue
-          }
-          set name [$other getName]
-          set origin [expr {[dict exists $cells_before $name] ? ([dict get $cells_before $name] eq \
-            [[$other getMaster] getName] ? "kept" : "resized") : "new"}]
-          puts "ECO:   beside it: $name [[$other getMaster] getName] [$other getLocation] $origin"
-        }
-      }
-    }
-    error "ECO: detailed routing did not finish"
-  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1 \
+    -droute_end_iter 64
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
