@@ -207,10 +207,14 @@ top_eco_8
 The ECO now:
 
 - times repair on sign-off's own extraction of the routed top at SS and FF (``signoff run
-  --only parasitics``), where top_eco_7 read the flow's extraction, under which the 8 pins above were
-  within the 10% slew margin;
+  --only parasitics``), where top_eco_7 read the flow's. The two read the same in repair's session
+  (-19.05 ps, 100 slew misses, the same repair), so this changes no result on top_route_3;
 - destroys every signal wire after repair and routes the top again from pin access, global routing
   and detailed routing, as the flow does, so every net gets guides;
 - runs at the top's routing thread count (14).
+
+Repair leaves 31 pins over the slew limit in its session, up to 331 ps: most are outputs of INVx3
+cells with four loads (``_45230_``, ``_47670_``, ``_45503_``) and loads of a BUFx24 with 117 (``place9756``),
+whose slews repair_design leaves exactly as they were; why it does not resize them was not found.
 
 top_eco_8 was running at the landing.

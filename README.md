@@ -15,8 +15,8 @@ and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top
 
 ## Status
 
-Rev A is built to GDS at both levels; Rev B's scripts are written and its partition is routed. Not
-signed off as a whole: the partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
+Rev A is built to GDS at both levels. Rev B's partition is signed off and its top is built to global
+routing. The block is not signed off: both partitions give SIGNOFF PASS, the Rev A top SIGNOFF OPEN.
 
 - The partition gives SIGNOFF PASS (signoff_slice_8 on slice_route_5, which rebuilt slice_route_4 from
   the same RTL and scripts with a byte-identical abstract).
@@ -33,12 +33,19 @@ signed off as a whole: the partition gives SIGNOFF PASS, the top SIGNOFF OPEN.
   buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump.
 - The partitions' registers now stand within 25 ps of the top's at SS and at FF on the routed,
   extracted top, and flat timing passes at FF in both modes.
-- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition starts at
-  55.37% utilization and is routed clean (slice_revb_3, `runs/rev_b.rst`); the Rev B top is not built.
+- The top's ECO (`make top-eco`) repairs setup and most slew misses on the routed top; its last
+  complete run (top_eco_7) met setup and hold at sign-off but left 8 slew misses and 155 nets that
+  repair had made without routing. The corrected ECO (top_eco_8) was running at this commit, so the
+  top's figures below are still those of top_route_3.
+- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition, with a 20% slew
+  margin and M5 straps at the SRAM halos' edges, gives SIGNOFF PASS (slice_revb_5, signoff_slice_revb_2,
+  `runs/rev_b.rst`). The Rev B top (top_revb_1) reached global routing with no overflow; it is not
+  routed.
 
 Figures come from the runs named in the table (see `runs/`): the slice from slice_route_5 and
-signoff_slice_8, and the top from top_route_3, signoff_top_3 and our checks on them. This README's
-commit holds the configurations they were judged with.
+signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, and the top from top_route_3,
+signoff_top_3 and our checks on them. The Rev A figures were judged with the configurations of commit
+4222050 and Rev B's partition with those of commit 88d50d8; this README's commit changes neither.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,18 +53,19 @@ commit holds the configurations they were judged with.
 | sustained updates per cycle | >= 2.00 | 2.00 | bench `workload`, signoff_slice_8 |
 | idle latency, snoop in to snoop out | <= 8 cycles | 8 | bench `idle`, signoff_slice_8 |
 | one agent's fills into a slice that looks up every cycle (review row R12) | 0.25 a cycle, credit loop under 24 cycles | 0.25 a cycle, at most 12 cycles | bench `fill_storm`, signoff_slice_8 |
-| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +23.1 ps | signoff_slice_8 |
-| slice hold at FF, routed and extracted | slack >= 0 | +3.0 ps | signoff_slice_8 |
+| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +23.1 ps (Rev B +34.7 ps) | signoff_slice_8 (signoff_slice_revb_2) |
+| slice hold at FF, routed and extracted | slack >= 0 | +3.0 ps (Rev B +5.7 ps) | signoff_slice_8 (signoff_slice_revb_2) |
 | slice starting utilization (after scan swap and taps) | <= 51% (Rev B <= 56%) | 50.64% (Rev B 55.37%) | own check on slice_route_5 (Rev B: its placement) |
-| slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows; SRAMs as black boxes) | signoff_slice_8 |
-| slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS | signoff_slice_8 |
+| slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_2 |
+| slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_2 |
+| slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_2 |
 | partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -15.7 to +9.0 ps at SS, +1.9 to +13.4 ps at FF | own check on top_route_3 |
 | register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.3 ps (SS); sign-off's clock checks pass | own check on slice_route_5 and top_route_3 |
 | SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.4% | own check on slice_route_5 and top_route_3 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
 | top global routing | no overflow | none | top_route_3 |
 | top detailed routing | no marker | none after 8 passes (25 in top_route_2) | top_route_3 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_top_3 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_2, signoff_top_3 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_3 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
 | top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -19.1 ps (4 endpoints), +2.3 ps | signoff_top_3 |
@@ -95,9 +103,16 @@ commit holds the configurations they were judged with.
   - Setup misses by 19.1 ps on four paths from u_slice0's response tag into result-table clock gates.
     The repair after global routing had left them over its 35 ps margin.
   - 30 pins miss the 0.32 ns slew limit.
-  - The ECO on the routed top repairs both (top_eco_4: +15.9 ps). Its detailed routing then stops on
-    a pin whose access points the kept wires take (DRT-1231), so it is not part of `make signoff`
-    (`runs/top_eco.rst`).
+  - The loss of 55 ps between global routing's estimate and sign-off lies mostly in one wire out of
+    the partition's pin and in the clock gate's earlier clock (`runs/top_eco.rst`).
+  - The ECO on the routed top repairs both. Detailed routing on this top routes every net again
+    whatever wires are kept, so the ECO now routes the whole top again after repair (about three
+    hours). top_eco_7 met setup and hold at sign-off and left 8 slew misses (0.327 ns worst), but
+    left 155 nets that repair had made without guides and unrouted. top_eco_8, which routes from
+    pin access as the flow does and times repair on sign-off's extraction, was running at this
+    commit. Repair leaves about 30 pins slightly over the limit in its own session, most of them
+    driven by INVx3 cells that it does not resize; why was not found. The ECO is not yet part of
+    `make signoff`.
   - Static drop: sign-off's solver reads 2.59%, with each partition as one load. Our tiled solve
     reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between the
     tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of
@@ -110,11 +125,13 @@ commit holds the configurations they were judged with.
 - The slice's register skew at SS is 64.0 ps against our 60 ps margin.
 - The IR sum is over 2% on sign-off's figures, and with the tiled top (2.11% and 2.44%).
 - Rev B:
-  - The partition is routed, and its sign-off run (read at landing, mutants still running) fails
-    slew (89 pins), hold (-2.4 ps on one scan input) and static drop (0.70% against 0.6%);
-    `runs/rev_b.rst`.
-  - The top is not built.
-  - The Rev B hand-off views and release 1.0 wait for both.
+  - The partition is signed off. Its grid differs from Rev A's by the M5 straps at the SRAM halos
+    (review row R21); Rev A keeps the grid it was signed off with.
+  - The top is built to global routing; its routing was stopped to leave memory to the Rev A ECO.
+  - The Rev B hand-off views, the pin comparison on routed data and release 1.0 wait for the top.
+- The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
+  7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
+  SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
 - Seven mutants survive, each read in `runs/mutants.rst`; two (4 and 98) could be caught only by a
   bench of the slice alone, which was not added.
 - The five launch credits per slice can no longer run out since the slice accepts a request every
@@ -150,7 +167,7 @@ installed with the flow; no kit file is copied into the repository.
 | `make signoff` | both revisions of both levels from their sources to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `make handoff` | the hand-off views of both revisions (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/rev_a/` and `rev_b/`, and the pin comparison |
 | `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier; `REVISION=b` builds Rev B |
-| `make top-eco` | the top's ECO on its routed database, to GDS (`make top-eco-run TOP_ECO_SOURCE=FOLDER` starts from a routed top kept elsewhere); `TOP_FINAL_VARIANT=eco` makes the views and checks read its result, and `signoff run signoff/snoop_filter.toml -D variant=eco` judges it; it does not yet route to the end (see Open) |
+| `make top-eco` | the top's ECO on its routed database, to GDS (`make top-eco-run TOP_ECO_SOURCE=FOLDER` starts from a routed top kept elsewhere); `TOP_FINAL_VARIANT=eco` makes the views and checks read its result, and `signoff run signoff/snoop_filter.toml -D variant=eco` judges it; it extracts the routed top with `signoff run --only parasitics` first and routes the whole top again (see Open) |
 | `make check-own`, `make scan-shift`, `make flat-timing` | the project's own checks of what the sign-off command does not measure, among them `check-ir-spread` and `check-m4-pads`, which stand in for the two sign-off checks listed as tool limits |
 | `make compare-pins` | the pins of both revisions' abstracts and routed DEF, against the Rev B rules |
 | `make bench-busy-slice` | the bench's `fill_storm` run alone, with the busy-slice phase of review row R12 |
