@@ -80,3 +80,5 @@ top_eco_6,2026-12-24,6383382,snoop_filter,ECO on top_route_3 (repair +17.9 ps se
 top_eco_7,2026-12-24,6383382,snoop_filter,ECO on top_route_3 routed from guides (0 markers after 8 passes; 155 new nets without guides left unrouted),48,45420,,,,,0,,,top_eco.rst
 signoff_top_4,2026-12-24,88d50d8,snoop_filter,sign-off of top_eco_7 stopped after 26 checks (slack met; slew 8 pins; 155 nets open),48,45420,,,,,,,,top_eco.rst
 top_revb_1,2026-12-24,8273153,snoop_filter,global routing (Rev B; routing stopped for memory),48,45420,35.1,,10.0,0,,,,rev_b.rst
+top_eco_8,2026-12-24,f96cac9,snoop_filter,ECO on top_route_3 routed again from pin access (0 markers after 10 passes),48,45420,,,,0,0,,,top_eco.rst
+eco8_timing,2026-12-24,3b3fdee,snoop_filter,sign-off parasitics/slack/electrical only on top_eco_8 (setup -10.3 ps on 1 endpoint; hold +1.5 ps; slew 19 pins),48,45420,-10.3,,1.5,,,,,top_eco.rst

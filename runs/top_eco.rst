@@ -217,4 +217,31 @@ Repair leaves 31 pins over the slew limit in its session, up to 331 ps: most are
 cells with four loads (``_45230_``, ``_47670_``, ``_45503_``) and loads of a BUFx24 with 117 (``place9756``),
 whose slews repair_design leaves exactly as they were; why it does not resize them was not found.
 
-top_eco_8 was running at the landing.
+top_eco_8 routed the top clean in 10 passes (29,351 markers after the first, 0 after the last),
+every net with its wires. A sign-off run of parasitics, slack and electrical alone on it
+(eco8_timing; routing, LVS, DRC and the rest were not run for lack of time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_top_3 (top_route_3)
+     - eco8_timing (top_eco_8)
+   * - setup at SS, func
+     - -19.1 ps, 4 endpoints
+     - -10.3 ps, 1 endpoint (``upd4_valid`` to ``u_update_routing.port_valid[4]``)
+   * - hold
+     - +2.3 ps
+     - +1.5 ps
+   * - slew over 0.32 ns at SS
+     - 30 pins (worst ``output915/Y`` 0.379 ns)
+     - 19 pins (worst ``output911/Y`` 0.377 ns)
+   * - nets without parasitics
+     - none
+     - none
+
+Routing the whole top again after repair moves other wires: the APB read-data port buffers, 157 um
+from their south pins, again miss slew, and a new input path misses setup. An ECO that keeps the
+routed wires needs detailed routing that leaves them alone, which this router did not do here; the
+next step is to place those port buffers at their pins in the flow, so that neither the flow nor the
+ECO depends on a long wire's estimate.

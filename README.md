@@ -33,10 +33,11 @@ routing. The block is not signed off: both partitions give SIGNOFF PASS, the Rev
   buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump.
 - The partitions' registers now stand within 25 ps of the top's at SS and at FF on the routed,
   extracted top, and flat timing passes at FF in both modes.
-- The top's ECO (`make top-eco`) repairs setup and most slew misses on the routed top; its last
-  complete run (top_eco_7) met setup and hold at sign-off but left 8 slew misses and 155 nets that
-  repair had made without routing. The corrected ECO (top_eco_8) was running at this commit, so the
-  top's figures below are still those of top_route_3.
+- The top's ECO (`make top-eco`) repairs on the routed top and routes it again. top_eco_7 met setup
+  and hold at sign-off but left 155 nets that repair had made unrouted. top_eco_8 routes every net:
+  sign-off's parasitics, slack and electrical checks alone (eco8_timing) read setup -10.3 ps on one
+  new endpoint, hold +1.5 ps and 19 slew pins, so the full re-route moves the misses rather than
+  removing them. The top's figures below stay those of top_route_3.
 - Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition, with a 20% slew
   margin and M5 straps at the SRAM halos' edges, gives SIGNOFF PASS (slice_revb_5, signoff_slice_revb_2,
   `runs/rev_b.rst`). The Rev B top (top_revb_1) reached global routing with no overflow; it is not
@@ -108,9 +109,9 @@ signoff_top_3 and our checks on them. The Rev A figures were judged with the con
   - The ECO on the routed top repairs both. Detailed routing on this top routes every net again
     whatever wires are kept, so the ECO now routes the whole top again after repair (about three
     hours). top_eco_7 met setup and hold at sign-off and left 8 slew misses (0.327 ns worst), but
-    left 155 nets that repair had made without guides and unrouted. top_eco_8, which routes from
-    pin access as the flow does and times repair on sign-off's extraction, was running at this
-    commit. Repair leaves about 30 pins slightly over the limit in its own session, most of them
+    left 155 nets that repair had made without guides and unrouted. top_eco_8 routes from pin access
+    as the flow does: -10.3 ps on one other endpoint and 19 slew pins (APB read-data port buffers 157 um
+    from their pins), read by sign-off's timing checks alone. Repair leaves about 30 pins slightly over the limit in its own session, most of them
     driven by INVx3 cells that it does not resize; why was not found. The ECO is not yet part of
     `make signoff`.
   - Static drop: sign-off's solver reads 2.59%, with each partition as one load. Our tiled solve
@@ -142,8 +143,8 @@ signoff_top_3 and our checks on them. The Rev A figures were judged with the con
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit af50899, in 22 minutes beside
-the top's sign-off run and the Rev B partition's routing.
+CI (`make test`) passed in a fresh clone with an empty HOME at commit 3b3fdee, beside the top's ECO
+routing.
 
 ### RTL freeze
 
