@@ -12,7 +12,7 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/eco
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_PARASITICS = $(TOP_BUILD)/eco_parasitics
 TOP_ECO_INPUTS = flow/snoop_filter/eco.tcl flow/snoop_filter/eco_abstract.tcl flow/snoop_filter/eco.mk \
-	flow/snoop_filter/global_route.tcl flow/snoop_filter/global_route_end.tcl \
+	flow/snoop_filter/global_route.tcl flow/snoop_filter/global_route_end.tcl flow/snoop_filter/size_for_slew.tcl \
 	$(TOP_ECO_SOURCE)/6_final.odb $(TOP_SLICE_ABSTRACT)/filter_slice.lef \
 	$(TOP_SLICE_ABSTRACT)/filter_slice_slow.lib $(TOP_SLICE_ABSTRACT)/filter_slice_fast.lib $(TOP_SLICE_GDS)
 

@@ -99,10 +99,11 @@ puts "Global routing blockages: [llength $::routing_blockages]"
 
 # REPAIR MARGINS
 # Routing read the setup of the long port wires about 20 ps worse than global routing did, and
-# their slew up to 20% higher (signoff_top_1). With a 20 ps margin, the worst path of top_route_2
-# lost 25.5 ps between this repair (+20.1 ps) and sign-off (-5.4 ps), so the setup margin covers
-# that loss with 10 ps to spare. The slew misses left after routing go to the ECO stage, which
-# repairs them on the extracted wires.
-set ::env(SETUP_SLACK_MARGIN) 35
+# their slew up to 20% higher (signoff_top_1). The worst path lost 25.5 ps between this repair and
+# sign-off on top_route_2 (margin 20 ps) and 55 ps on top_route_3 (margin 35 ps; 34 ps of it on one
+# wire out of a partition's pin, runs/top_eco.rst), so the setup margin is the larger measured loss.
+# Drivers that the slew repair leaves over its margin are sized in
+# flow/snoop_filter/global_route_end.tcl.
+set ::env(SETUP_SLACK_MARGIN) 55
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10

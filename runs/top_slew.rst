@@ -1,0 +1,103 @@
+Slew misses that repair leaves at the top
+=========================================
+
+signoff_top_3 (top_route_3) read 30 pins over the 0.32 ns slew limit at SS, and eco8_timing
+(top_eco_8) 19, after a repair with a 20% slew margin at global routing and, in the ECO, a repair on
+sign-off's own extraction. The repair in the ECO's session had left 31 pins over the limit, and
+why it left them was not found then. This record finds the cause and the fix.
+
+Probe
+-----
+
+A session of its own (one thread) read top_eco_8 as sign-off exported it, with sign-off's SS
+extraction and the functional constraints, and looked at the worst pins of eco8_timing. Two kinds of
+net make up all 19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - net
+     - wire / total load
+     - table slew at the driver
+     - pin slew read by timing
+   * - ``output911`` (BUFx2, L)
+     - ``apb_prdata[31]``, 157 um from the spine's south edge to its pin on the south edge
+     - 46.3 / 56.3 fF
+     - 164.7 ps
+     - 377.4 ps
+   * - ``_73550_`` (INVx3, R)
+     - ``u_update_routing.slice_upd_line[58]``, the spine to the four partitions' pins
+     - 60.2 / 63.6 fF
+     - 235.5 ps
+     - 343.2 ps
+
+(``report_dcalc``: "Slew" is the cell table's output slew at the effective load; timing reports the
+"driver waveform slew", which the wire's resistance slows.) The APB read-data buffers stand at the
+spine's south edge because no row lies between the spine and the south pins: the pins stand over the
+south-east partition, whose outline holds no top cells, and the wire runs over it on M7. The update
+lines fan out from the spine to a pin on each of the four partitions.
+
+``repair_design -verbose`` in the same session, with the RSZ ``repair_net`` debug trace on, found 19
+slew violations and resized 4 cells (four APB port buffers, BUFx2 to BUFx3); of the other 15 it
+logged, for instance::
+
+    [DEBUG RSZ-repair_net] drvr slew violation pin=_73550_/Y slew=343.223 max_slew=320.000
+    [DEBUG RSZ-repair_net] ... load u_slice1/upd_line[58] (202.38, 154.02) cap 0.849 slack 0.000 load sl INF
+
+and left the cell as it was. In the resizer's source (``RepairDesign::repairDriverSlew``, read in the
+public OpenROAD code, not in the installed build's own), each candidate size is judged by its table
+slew at the whole load lumped together, which for these drivers reads under the limit, so the
+smallest such size is kept (here the present one); and a net is buffered only where a load pin has a
+slew limit of its own, which the partitions' pins and the ports do not have ("load sl INF"). The
+installed build behaved as that reading predicts on every one of the 15 pins.
+
+Swapping each driver within its own family and threshold voltage, and reading the pin slew from
+timing after each swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - x2
+     - x3
+     - x4
+     - x5
+     - x6 / x6f
+     - x8
+   * - ``_73550_`` (INV, R)
+     - 508.3 ps
+     - 343.2 ps
+     - 261.7 ps
+     - 212.3 ps
+     - 179.9 ps
+     - 140.0 ps
+   * - ``output911`` (BUF, L)
+     - 377.4 ps
+     - 252.2 ps
+     - 193.0 ps
+     - 152.7 ps
+     - 123.3 ps
+     - 87.8 ps
+
+Fix
+---
+
+``flow/snoop_filter/size_for_slew.tcl`` sizes each combinational driver outside the clock network
+whose pin slew, as timing reads it, exceeds the limit less the repair's margin, to the smallest cell
+of its own family and threshold voltage that meets it (the one with the lowest slew where none does),
+measured after each swap; cells only grow, and passes repeat while a larger cell loads its own
+driver more. The top's global routing stage runs it after the flow's repair, at the repair's 20%
+margin on the global-routing estimate, then legalises and routes the changed nets incrementally
+(``flow/snoop_filter/global_route_end.tcl``); the ECO runs the same step, since it sources that file.
+
+Run on the probe's session above with a 10% margin (0.288 ns), the step resized 77 cells in 9 s
+(INVx3 to INVx4 on the update lines, BUFx2 to BUFx3 on the APB outputs, three AO32x1 to x2) and
+left no pin over 0.288 ns::
+
+    [INFO FLW-0041] Slew sizing: _73550_ INVx3_ASAP7_75t_R to INVx4_ASAP7_75t_R, 0.343 to 0.262 ns.
+    [INFO FLW-0040] Slew sizing pass 2: 0 driver pins over 0.288 ns.
+
+Not checked in the probe: the timing of the probe's session (it did not read the flow's clock
+settings, so its slack figures are not comparable and are not given); the placement of the larger
+cells. Both are read in the flow's run that follows (top_route_4).
