@@ -82,5 +82,7 @@ signoff_top_4,2026-12-24,88d50d8,snoop_filter,sign-off of top_eco_7 stopped afte
 top_revb_1,2026-12-24,8273153,snoop_filter,global routing (Rev B; routing stopped for memory),48,45420,35.1,,10.0,0,,,,rev_b.rst
 top_eco_8,2026-12-24,f96cac9,snoop_filter,ECO on top_route_3 routed again from pin access (0 markers after 10 passes),48,45420,,,,0,0,,,top_eco.rst
 eco8_timing,2026-12-24,3b3fdee,snoop_filter,sign-off parasitics/slack/electrical only on top_eco_8 (setup -10.3 ps on 1 endpoint; hold +1.5 ps; slew 19 pins),48,45420,-10.3,,1.5,,,,,top_eco.rst
-top_route_4_grt1,2026-12-24,c0mm1t0,snoop_filter,global routing with slew sizing (178 cells) and a 55 ps setup margin; hold fell to +6.0 ps under the estimate (repeated with hold repair after sizing),48,45420,53.5,,6.0,0,,,,top_slew.rst
-top_revb_2_grt1,2026-12-24,c0mm1t0,snoop_filter,global routing (Rev B) with slew sizing (235 cells) and a 55 ps setup margin; hold fell to +0.5 ps under the estimate (repeated with hold repair after sizing),48,45420,54.7,,0.5,0,,,,top_slew.rst
+top_route_4_grt1,2026-12-24,12aef7c,snoop_filter,global routing with the slew sizing and 55 ps setup margin of 6069f8e but not its hold repair (178 cells sized); hold fell to +6.0 ps under the estimate (repeated with hold repair after sizing),48,45420,53.5,,6.0,0,,,,top_slew.rst
+top_revb_2_grt1,2026-12-24,12aef7c,snoop_filter,global routing (Rev B) with the slew sizing and 55 ps setup margin of 6069f8e but not its hold repair (235 cells sized); hold fell to +0.5 ps under the estimate (repeated with hold repair after sizing),48,45420,54.7,,0.5,0,,,,top_slew.rst
+top_route_4_grt,2026-12-24,6069f8e,snoop_filter,global routing (178 cells sized for slew; 4 hold buffers after; no slew or capacitance miss under the estimate),48,45420,53.5,,10.0,0,,,,top_slew.rst
+top_revb_2_grt,2026-12-24,6069f8e,snoop_filter,global routing (Rev B; 235 cells sized for slew; 5 hold buffers after; no slew or capacitance miss under the estimate),48,45420,54.7,,9.8,0,,,,top_slew.rst

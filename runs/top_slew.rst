@@ -98,6 +98,48 @@ left no pin over 0.288 ns::
     [INFO FLW-0041] Slew sizing: _73550_ INVx3_ASAP7_75t_R to INVx4_ASAP7_75t_R, 0.343 to 0.262 ns.
     [INFO FLW-0040] Slew sizing pass 2: 0 driver pins over 0.288 ns.
 
-Not checked in the probe: the timing of the probe's session (it did not read the flow's clock
-settings, so its slack figures are not comparable and are not given); the placement of the larger
-cells. Both are read in the flow's run that follows (top_route_4).
+The probe's session did not read the flow's clock settings, so its slack figures are not
+comparable and are not given here; timing after the step was read in the flow's runs below.
+
+Global routing with the step
+----------------------------
+
+The step runs after the flow's repair at global routing (setup margin now 55 ps, the larger of the
+two measured losses between global routing and sign-off, ``runs/top_eco.rst``). The first runs of
+both revisions (top_route_4_grt1, top_revb_2_grt1) sized 178 and 235 cells and then read hold at
++6.0 ps and +0.5 ps under the estimate, against the 10 ps margin: the larger cells speed some short
+paths. Hold is therefore repaired again after the step. The first try stopped in that repair::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+Swaps and moves made outside the resizer's own commands leave the estimator's list of changed nets
+filled, and in the estimator's source only a placement estimate empties that list (the global-routing
+estimate does not). The step is therefore followed by a placement estimate and then the global-routing
+estimate again, after which the hold repair runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing, flow estimate
+     - Rev A (top_route_4_grt)
+     - Rev B (top_revb_2_grt)
+   * - after the flow's repair: setup / hold
+     - +55.0 / +10.0 ps
+     - +55.1 / +10.0 ps
+   * - cells sized for slew
+     - 178
+     - 235
+   * - after sizing: setup / hold
+     - +53.5 / +6.0 ps
+     - +54.7 / +0.5 ps
+   * - hold buffers added after sizing
+     - 4
+     - 5
+   * - at the end: setup / hold
+     - +53.5 / +10.0 ps
+     - +54.7 / +9.8 ps
+   * - pins over the slew or capacitance limit
+     - none
+     - none
+
+Whether sign-off's extraction agrees is read on the routed tops (top_route_4, top_revb_2).

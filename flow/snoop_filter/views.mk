@@ -31,6 +31,7 @@ top-handoff: top-abstract
 			MODE_SDC=constraints/snoop_filter/$$mode.sdc HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/snoop_filter/snoop_filter_$$mode.sdc \
 			RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
+	$(call handoff_reports,snoop_filter,build/signoff/$(basename $(notdir $(TOP_SIGNOFF_CONFIG))),$(TOP_BUILD)/reports/asap7/snoop_filter/base/pin_order.txt)
 
 # BUMPS
 # The sign-off configuration's power sources, written again for comparison with the committed ones.
