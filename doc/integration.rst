@@ -94,7 +94,7 @@ the spine. The static drop limit of 2% per rail is shared as 0.6% inside a parti
 since the drops of the two levels add. Each analysis takes the power of every cell and macro under the
 bench's sustained workload at the typical corner.
 
-Measured in Rev A (runs signoff_slice_8 and signoff_top_3):
+Measured in Rev A (runs signoff_slice_8 and signoff_top_5 on top_route_4; the tiled estimate on top_route_3 and top_route_4, which share grid and placement):
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +121,8 @@ grid; its VDD worst lies at a clock buffer between the tracker SRAMs in the spin
 the north-east corner, 40 to 60 um from the nearest VSS bump of the array above.
 
 Rev B's partition has an M5 strap pair beside each SRAM halo side that faces rows, and reads 0.25%
-(1.7 mV) on VDD and 0.22% (1.5 mV) on VSS at sign-off (signoff_slice_revb_2). Rev B's top has not been
-analysed yet.
+(1.7 mV) on VDD and 0.22% (1.5 mV) on VSS at sign-off (signoff_slice_revb_2). Rev B's top was still being routed
+when these notes were last changed and has no figures yet.
 
 Port drivers and loads
 ----------------------

@@ -99,7 +99,7 @@ slice_revb_5 built the partition with the slew margin and the new grid: no PDN-0
      - signoff_slice_revb_2
    * - setup at SS
      - +47.3 ps
-     - +34.7 ps
+     - +20.4 ps
    * - hold at FF
      - -2.4 ps
      - +5.7 ps (``scan_in[0]`` to the scheduler)

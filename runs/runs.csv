@@ -75,7 +75,7 @@ signoff_slice_revb_1,2026-12-24,43439fb,filter_slice,sign-off of Rev B read befo
 slice_revb_4,2026-12-24,6383382,filter_slice,clock tree (stopped at the hold repair's buffer limit with a 20 ps margin),48,25030,,,,,,,55.37,rev_b.rst
 top_revb_trial,2026-12-24,6383382,snoop_filter,global routing (trial at 3 threads on slice_revb_3's views; setup +35.1 ps and hold +10.0 ps under the flow's estimate),48,45420,35.1,,10.0,0,,,,rev_b.rst
 slice_revb_5,2026-12-24,8273153,filter_slice,GDS and views (Rev B; 20% slew margin and SRAM-edge straps),48,25030,,,,0,0,,55.37,rev_b.rst
-signoff_slice_revb_2,2026-12-24,8273153,filter_slice,sign-off of Rev B (SIGNOFF PASS; ir 0.25% VDD),48,25030,34.7,,5.7,0,0,,55.37,rev_b.rst
+signoff_slice_revb_2,2026-12-24,8273153,filter_slice,sign-off of Rev B (SIGNOFF PASS; ir 0.25% VDD),48,25030,20.4,,5.7,0,0,,55.37,rev_b.rst
 top_eco_6,2026-12-24,6383382,snoop_filter,ECO on top_route_3 (repair +17.9 ps setup and +10.0 ps hold in session; detailed routing stopped on DRT-1231),48,45420,17.9,,10.0,,,,,top_eco.rst
 top_eco_7,2026-12-24,6383382,snoop_filter,ECO on top_route_3 routed from guides (0 markers after 8 passes; 155 new nets without guides left unrouted),48,45420,,,,,0,,,top_eco.rst
 signoff_top_4,2026-12-24,88d50d8,snoop_filter,sign-off of top_eco_7 stopped after 26 checks (slack met; slew 8 pins; 155 nets open),48,45420,,,,,,,,top_eco.rst
@@ -86,3 +86,5 @@ top_route_4_grt1,2026-12-24,12aef7c,snoop_filter,global routing with the slew si
 top_revb_2_grt1,2026-12-24,12aef7c,snoop_filter,global routing (Rev B) with the slew sizing and 55 ps setup margin of 6069f8e but not its hold repair (235 cells sized); hold fell to +0.5 ps under the estimate (repeated with hold repair after sizing),48,45420,54.7,,0.5,0,,,,top_slew.rst
 top_route_4_grt,2026-12-24,6069f8e,snoop_filter,global routing (178 cells sized for slew; 4 hold buffers after; no slew or capacitance miss under the estimate),48,45420,53.5,,10.0,0,,,,top_slew.rst
 top_revb_2_grt,2026-12-24,6069f8e,snoop_filter,global routing (Rev B; 235 cells sized for slew; 5 hold buffers after; no slew or capacitance miss under the estimate),48,45420,54.7,,9.8,0,,,,top_slew.rst
+top_route_4,2026-12-24,6069f8e,snoop_filter,GDS (detailed routing clean after 8 passes; 2 h 7 min at 14 threads),48,45420,,,,0,0,8571.5,,top_slew.rst
+signoff_top_5,2026-12-24,e1e36e4,snoop_filter,sign-off of top_route_4 (SIGNOFF FAIL: record held top_route_3's figures; open ir and drc as tool rows; setup -0.08 ps on 1 endpoint; slew 13 pins SS and 39 FF),48,45420,-0.08,-0.08,3.1,0,3199,8571.5,,top_slew.rst

@@ -143,3 +143,54 @@ estimate again, after which the hold repair runs:
      - none
 
 Whether sign-off's extraction agrees is read on the routed tops (top_route_4, top_revb_2).
+
+Routed: top_route_4 and signoff_top_5
+-------------------------------------
+
+top_route_4 (the flow of commit 6069f8e) routed clean in 8 passes of detailed routing (30,546
+markers after the first, 0 after the last; 2 hours 7 minutes at 14 threads, 24.7 GB peak). Its whole sign-off
+run, signoff_top_5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_top_3 (top_route_3)
+     - signoff_top_5 (top_route_4)
+   * - setup at SS, func
+     - -19.1 ps, 4 endpoints
+     - -0.08 ps, 1 endpoint
+   * - hold, worst corner
+     - +2.3 ps
+     - HOLD_FIGURE
+   * - driver pins over 0.32 ns at SS
+     - 30 (worst ``output915/Y`` 0.379 ns)
+     - 13 (12 APB read-data port buffers, worst ``output915/Y`` 0.378 ns; ``_43588_/Y`` 0.324 ns)
+   * - pins over 0.32 ns at FF
+     - 28 (worst 0.325 ns)
+     - 39, all loads of one net (worst ``_66199_/A`` 0.339 ns)
+   * - routing, LVS
+     - clean
+     - clean
+
+What remains, read on the sign-off export (SS and FF extraction, one-thread session):
+
+- The 12 APB read-data port buffers are still BUFx2: global routing's estimate read each under the
+  sizing's 0.256 ns target (none is among the 178 cells the step sized), while sign-off reads up
+  to 0.378 ns on 46 fF of wire plus the port's 10 fF. The estimate of these 157 um port wires is
+  at least 48% low; the step cannot see them at global routing. The swaps measured above (BUFx3
+  0.252 ns, BUFx4 0.193 ns on sign-off's extraction) show that one size up would do.
+- The setup path and all 39 FF misses run through one buffer tree: ``u_snoop_tracker.head_pointer[5]``
+  fans out through ``place9681``, ``place9675`` and ``place9655`` to ``place9654`` (BUFx10, SLVT), which
+  drives 95 loads in the spine's west end on 14.7 fF of wire whose resistance sign-off extracts at
+  1.4 kOhm (its pi model, thin layers). The driver's own pin slew is 19 ps, but its far loads see
+  up to 0.339 ns at FF, and the first gate on the setup path (``_66122_``, OA211x2) takes 200 ps.
+  The slew sizing judges driver pins only, and repair_design at global routing read these loads
+  under its margin. A fanout limit for the flow's repair (for example 32 loads a driver) would split
+  this net; it is not run yet.
+- No ECO was run on top_route_4: the ECO routes the whole top again (about two hours at 14
+  threads and up to 25 GB), and Rev B's top was routing at the same time.
+
+The setup path lost at least 53.6 ps between global routing's estimate (no endpoint under +53.5 ps)
+and sign-off, against 55 ps on top_route_3's worst path: the margin covers the loss on average but
+not on every path.

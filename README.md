@@ -6,47 +6,52 @@ clean-miss for the line and have not filled it since. It is built in ASAP7 for 1
 0.63 V, 100 C) as four hardened copies of the slice partition `filter_slice` under a top level that holds
 the crossbars, the snoop tracker, update routing, the epoch controller and the APB registers.
 
-![snoop_filter, routed (top_route_3)](doc/pictures/snoop_filter_small.png)
+![snoop_filter, routed (top_route_4)](doc/pictures/snoop_filter_small.png)
 
-The picture is the routed top of run top_route_3: the four partitions, the spine with the tracker's
+The picture is the routed top of run top_route_4: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
 (slice_route_5), made by `scripts/layout_picture.py`.
 
 ## Status
 
-Rev A is built to GDS at both levels. Rev B's partition is signed off and its top is built to global
-routing. The block is not signed off: both partitions give SIGNOFF PASS, the Rev A top SIGNOFF OPEN.
+Rev A is built to GDS at both levels. Rev B's partition is signed off and its top is being routed
+with the same flow. The block is not signed off: both partitions give SIGNOFF PASS, the Rev A top
+SIGNOFF OPEN.
 
-- The partition gives SIGNOFF PASS (signoff_slice_8 on slice_route_5, which rebuilt slice_route_4 from
-  the same RTL and scripts with a byte-identical abstract).
-- The top (top_route_3, the flow of commit 895729d) routed clean in 8 passes of detailed routing
-  against 25 before. Its whole sign-off run (signoff_top_3, recorded) reads SIGNOFF OPEN: 25 checks
-  pass, and four are open, each in `signoff/pending` with its figure:
-  - setup: -19.1 ps on 4 endpoints;
-  - slew: 30 pins over the limit;
-  - static drop: 2.59%;
-  - DRC: 3,199 M4.W.3 markers.
+- The partition gives SIGNOFF PASS (signoff_slice_8 on slice_route_5).
+- The top (top_route_4, the flow of commit 6069f8e) routed clean in 8 passes. Its whole sign-off run
+  (signoff_top_5, at commit e1e36e4) passes 25 checks and reads SIGNOFF FAIL: its record check
+  failed because `runs/signoff.csv` still held top_route_3's figures (setup -19.05 ps); the file now
+  holds signoff_top_5's, which no sign-off run has compared yet. Four checks are open, each in
+  `signoff/pending`:
+  - setup: -0.08 ps on one endpoint (-19.1 ps on four in top_route_3);
+  - slew: 13 pins over the limit at SS (30 before) and 39 at FF;
+  - static drop: 2.59%, a tool row;
+  - DRC: the M4.W.3 markers on the partitions' SRAM supply bars, a tool row.
+- What changed from top_route_3: drivers that repair_design left over the slew limit on long wires
+  are now sized by the slew that timing reads at their pins, and hold is repaired again after that;
+  the setup margin at global routing is 55 ps, the larger measured loss to sign-off
+  (`runs/top_slew.rst`). The cause of each remaining miss was read on sign-off's extraction: the
+  APB read-data port buffers, whose 157 um wires global routing's estimate reads at least 48% low,
+  and one 95-load buffer of a tracker pointer's fan-out in thin metal, which carries both the setup
+  path and every FF slew miss. Neither fix (a size floor for those port buffers, a fanout limit in
+  the flow's repair) has been run.
 - The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
   with "tool:": its IR solver loads each hardened partition at one node, and its DRC draws no pins for
   the SRAMs inside a partition. Our own checks stand in for both. The tiled IR solve still misses: 1.59% on VDD at a clock
-  buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump.
-- The partitions' registers now stand within 25 ps of the top's at SS and at FF on the routed,
-  extracted top, and flat timing passes at FF in both modes.
-- The top's ECO (`make top-eco`) repairs on the routed top and routes it again. top_eco_7 met setup
-  and hold at sign-off but left 155 nets that repair had made unrouted. top_eco_8 routes every net:
-  sign-off's parasitics, slack and electrical checks alone (eco8_timing) read setup -10.3 ps on one
-  new endpoint, hold +1.5 ps and 19 slew pins, so the full re-route moves the misses rather than
-  removing them. The top's figures below stay those of top_route_3.
-- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition, with a 20% slew
-  margin and M5 straps at the SRAM halos' edges, gives SIGNOFF PASS (slice_revb_5, signoff_slice_revb_2,
-  `runs/rev_b.rst`). The Rev B top (top_revb_1) reached global routing with no overflow; it is not
-  routed.
+  buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump (top_route_4).
+- The top's ECO (`make top-eco`) repairs on the routed top and routes it again; it was not run on
+  top_route_4 and is not part of `make signoff` (`runs/top_eco.rst`).
+- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition gives SIGNOFF PASS
+  (slice_revb_5, signoff_slice_revb_2, `runs/rev_b.rst`). The Rev B top (top_revb_2) reached global
+  routing with the new flow (setup +54.7 ps, hold +9.8 ps under the estimate, no overflow) and was
+  still in detailed routing at this commit; it has no sign-off figures yet.
 
 Figures come from the runs named in the table (see `runs/`): the slice from slice_route_5 and
-signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, and the top from top_route_3,
-signoff_top_3 and our checks on them. The Rev A figures were judged with the configurations of commit
-4222050 and Rev B's partition with those of commit 88d50d8; this README's commit changes neither.
+signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, and the top from
+top_route_4 and signoff_top_5 (flow of commit 6069f8e), except where a row names top_route_3 (flow of
+commit 895729d). Our own checks ran on top_route_4 after signoff_top_5.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,30 +59,30 @@ signoff_top_3 and our checks on them. The Rev A figures were judged with the con
 | sustained updates per cycle | >= 2.00 | 2.00 | bench `workload`, signoff_slice_8 |
 | idle latency, snoop in to snoop out | <= 8 cycles | 8 | bench `idle`, signoff_slice_8 |
 | one agent's fills into a slice that looks up every cycle (review row R12) | 0.25 a cycle, credit loop under 24 cycles | 0.25 a cycle, at most 12 cycles | bench `fill_storm`, signoff_slice_8 |
-| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +23.1 ps (Rev B +34.7 ps) | signoff_slice_8 (signoff_slice_revb_2) |
+| slice setup at SS 0.63 V 100 C, 889 ps, 5% OCV, routed and extracted | slack >= 0 | +23.1 ps (Rev B +20.4 ps) | signoff_slice_8 (signoff_slice_revb_2) |
 | slice hold at FF, routed and extracted | slack >= 0 | +3.0 ps (Rev B +5.7 ps) | signoff_slice_8 (signoff_slice_revb_2) |
 | slice starting utilization (after scan swap and taps) | <= 51% (Rev B <= 56%) | 50.64% (Rev B 55.37%) | own check on slice_route_5 (Rev B: its placement) |
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_2 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_2 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_2 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -15.7 to +9.0 ps at SS, +1.9 to +13.4 ps at FF | own check on top_route_3 |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.3 ps (SS); sign-off's clock checks pass | own check on slice_route_5 and top_route_3 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.4% | own check on slice_route_5 and top_route_3 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -16.4 to +8.5 ps at SS, +1.5 to +13.1 ps at FF | own check on top_route_4 |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.4 ps (SS); sign-off's clock checks pass | own check on slice_route_5 and top_route_4 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.9%, block 18.5% | own check on slice_route_5 and top_route_4 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
-| top global routing | no overflow | none | top_route_3 |
-| top detailed routing | no marker | none after 8 passes (25 in top_route_2) | top_route_3 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_2, signoff_top_3 |
-| RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_3 |
+| top global routing | no overflow | none | top_route_4 |
+| top detailed routing | no marker | none after 8 passes | top_route_4 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_2, signoff_top_5 |
+| RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -19.1 ps (4 endpoints), +2.3 ps | signoff_top_3 |
-| top slew, capacitance, fanout | within limits | 30 pins over 0.32 ns at SS (worst 0.379 ns) | signoff_top_3 |
-| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -20.7 ps (4 endpoints); shift passes; hold +6.4 ps at SS, +3.0 ps at FF | own script on top_route_3 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -0.08 ps (1 endpoint; top_route_3 -19.1 ps on 4), hold +3.1 ps (FF) | signoff_top_5 |
+| top slew, capacitance, fanout | within limits | slew: 13 pins over 0.32 ns at SS (worst 0.378 ns), 12 at TT, 39 at FF (worst 0.339 ns); capacitance met | signoff_top_5 |
+| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -0.1 ps (1 endpoint); SS shift and FF func pass; hold +6.8 ps at SS, +3.0 ps at FF | own script on top_route_4 |
 | scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_5 and top_route_3 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS | signoff_top_3; own check on top_route_3 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS | signoff_top_5; own check on top_route_4 |
 | sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), every one on a partition SRAM's supply bar | signoff_top_3, own check |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; none of the 1,552 reserved tracks obstructed in the abstract | own checks on top_route_3 |
-| top power (workload, TT) | | 258.7 mW | signoff_top_3 |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows) on the partition SRAMs' supply bars | signoff_top_5; own check on top_route_4 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; 64.1% of M7 tracks free in the layout; the abstract (top_route_3's, not rewritten for top_route_4) closes 38.5% | own checks on top_route_4 |
+| top power (workload, TT) | | 258.8 mW | signoff_top_5 |
 
 ### Closed
 
@@ -100,36 +105,36 @@ signoff_top_3 and our checks on them. The Rev A figures were judged with the con
 
 ### Open
 
-- The top's four open sign-off checks, each in `signoff/pending`:
-  - Setup misses by 19.1 ps on four paths from u_slice0's response tag into result-table clock gates.
-    The repair after global routing had left them over its 35 ps margin.
-  - 30 pins miss the 0.32 ns slew limit.
-  - The loss of 55 ps between global routing's estimate and sign-off lies mostly in one wire out of
-    the partition's pin and in the clock gate's earlier clock (`runs/top_eco.rst`).
-  - The ECO on the routed top repairs both. Detailed routing on this top routes every net again
-    whatever wires are kept, so the ECO now routes the whole top again after repair (about three
-    hours). top_eco_7 met setup and hold at sign-off and left 8 slew misses (0.327 ns worst), but
-    left 155 nets that repair had made without guides and unrouted. top_eco_8 routes from pin access
-    as the flow does: -10.3 ps on one other endpoint and 19 slew pins (APB read-data port buffers 157 um
-    from their pins), read by sign-off's timing checks alone. Repair leaves about 30 pins slightly over the limit in its own session, most of them
-    driven by INVx3 cells that it does not resize; why was not found. The ECO is not yet part of
-    `make signoff`.
+- The top's four open sign-off checks on top_route_4, each in `signoff/pending`:
+  - Setup misses by 0.08 ps on one path from the tracker's head pointer into the snoop egress. It
+    runs through a 95-load buffer (`place9654`) in thin metal whose far loads see 0.3 ns of slew;
+    the path lost at least 53.6 ps between global routing's repair and sign-off.
+  - Slew: 12 APB read-data port buffers (BUFx2, 157 um from their pins) read up to 0.378 ns at SS,
+    since global routing's estimate of those wires is at least 48% low and the sizing step did not
+    see them; and at FF the 39 loads of the same 95-load buffer. A size floor for the port buffers
+    and a fanout limit in the flow's repair would address both; neither is run yet
+    (`runs/top_slew.rst`).
+  - The ECO on the routed top would repair both on the extracted wires, but it routes the whole top
+    again (about two hours at 14 threads), which moved the misses elsewhere on top_eco_8; it was not
+    run on top_route_4 and is not part of `make signoff`.
   - Static drop: sign-off's solver reads 2.59%, with each partition as one load. Our tiled solve
     reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between the
     tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of
-    the assumed array, where M8 and M9 are already at the deck's widest. On top_route_2 the tiled VDD
-    reading was 1.23%; the spine's local drop there is new and not analysed yet.
-  - DRC: the 3,199 markers are the partitions' via pads on their SRAMs' supply bars, which the top's
+    the assumed array, where M8 and M9 are already at the deck's widest (top_route_4, as on
+    top_route_3).
+  - DRC: the markers are the partitions' via pads on their SRAMs' supply bars, which the top's
     DRC does not draw. Drawing the SRAM's pins into the partition's GDS broke the partition's own LVS
     or DRC, so that was taken out again.
-- Flat timing at SS misses setup by 20.7 ps on the same four paths.
+- Flat timing at SS in func misses setup by 0.1 ps on the same path as sign-off (top_route_4).
 - The slice's register skew at SS is 64.0 ps against our 60 ps margin.
 - The IR sum is over 2% on sign-off's figures, and with the tiled top (2.11% and 2.44%).
 - Rev B:
   - The partition is signed off. Its grid differs from Rev A's by the M5 straps at the SRAM halos
     (review row R21); Rev A keeps the grid it was signed off with.
-  - The top is built to global routing; its routing was stopped to leave memory to the Rev A ECO.
-  - The Rev B hand-off views, the pin comparison on routed data and release 1.0 wait for the top.
+  - The top (top_revb_2) was in detailed routing at this commit: the two tops route one after the
+    other, since each takes up to 25 GB. It has no sign-off figures yet.
+  - The Rev B hand-off views of the top, the pin comparison on routed data and release 1.0 wait for
+    it.
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
   SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
@@ -143,8 +148,8 @@ signoff_top_3 and our checks on them. The Rev A figures were judged with the con
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit 3b3fdee, beside the top's ECO
-routing.
+CI (`make test`) passed in a fresh clone with an empty HOME at commit e1e36e4 (15 minutes 38 seconds,
+beside the top's detailed routing).
 
 ### RTL freeze
 
@@ -166,7 +171,7 @@ installed with the flow; no kit file is copied into the repository.
 |---|---|
 | `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its floorplan check and early sign-off run, and the top's early sign-off run on its synthesized netlist |
 | `make signoff` | both revisions of both levels from their sources to GDS, `signoff run` on each, and the project's own checks (hours) |
-| `make handoff` | the hand-off views of both revisions (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/rev_a/` and `rev_b/`, and the pin comparison |
+| `make handoff` | the hand-off views of both revisions (GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, sign-off timing reports at SS and FF in both modes, IR reports, verdict, pin order) under `build/handoff/rev_a/` and `rev_b/`, and the pin comparison |
 | `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier; `REVISION=b` builds Rev B |
 | `make top-eco` | the top's ECO on its routed database, to GDS (`make top-eco-run TOP_ECO_SOURCE=FOLDER` starts from a routed top kept elsewhere); `TOP_FINAL_VARIANT=eco` makes the views and checks read its result, and `signoff run signoff/snoop_filter.toml -D variant=eco` judges it; it extracts the routed top with `signoff run --only parasitics` first and routes the whole top again (see Open) |
 | `make check-own`, `make scan-shift`, `make flat-timing` | the project's own checks of what the sign-off command does not measure, among them `check-ir-spread` and `check-m4-pads`, which stand in for the two sign-off checks listed as tool limits |
@@ -178,12 +183,12 @@ installed with the flow; no kit file is copied into the repository.
 `build/` may be a link to a cache folder. Each stage of either level keeps its results while the content
 of its inputs, and of every earlier stage's, is unchanged (`flow/common/stage_sums.tcl`). Results repeat
 only at the same thread counts: the slice runs at 12, the top at 8 (`TOP_CORES`) and its detailed routing
-and finish at 14 (`TOP_ROUTE_CORES`). `make signoff` keeps these counts for both revisions, and builds
-the Rev A top and the whole of Rev B side by side once Rev A's netlists exist, so the machine is shared
-but each run gives the same result as alone. On this machine the Rev A slice reached GDS in about 15 minutes
-(slice_route_5) and the top in 2 hours 36 minutes (top_route_3, beside other runs), and each level's
-sign-off run takes 25 to 45 minutes, so both revisions side by side are expected to take four to six
-hours. No clean run of both revisions has been made yet.
+and finish at 14 (`TOP_ROUTE_CORES`). `make signoff` keeps these counts for both revisions. On this machine the Rev A slice reached GDS in about 15 minutes
+(slice_route_5); the top's global routing takes about 11 minutes and its detailed routing 2 hours
+7 minutes at 14 threads with a 24.7 GB peak (top_route_4), so `make signoff` routes the two tops one
+after the other and runs Rev A's sign-off beside Rev B's routing. A top's sign-off run took about
+1.5 hours at four jobs beside that routing (signoff_top_5). Both revisions are therefore expected to
+take about seven hours, over the five-hour aim; no clean run of both revisions has been made yet.
 
 ## Layout of the repository
 
