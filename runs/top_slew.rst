@@ -162,7 +162,7 @@ run, signoff_top_5:
      - -0.08 ps, 1 endpoint
    * - hold, worst corner
      - +2.3 ps
-     - HOLD_FIGURE
+     - +3.1 ps (FF)
    * - driver pins over 0.32 ns at SS
      - 30 (worst ``output915/Y`` 0.379 ns)
      - 13 (12 APB read-data port buffers, worst ``output915/Y`` 0.378 ns; ``_43588_/Y`` 0.324 ns)
