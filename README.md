@@ -77,7 +77,7 @@ commit 895729d). Our own checks ran on top_route_4 after signoff_top_5.
 | top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -0.08 ps (1 endpoint; top_route_3 -19.1 ps on 4), hold +3.1 ps (FF) | signoff_top_5 |
 | top slew, capacitance, fanout | within limits | slew: 13 pins over 0.32 ns at SS (worst 0.378 ns), 12 at TT, 39 at FF (worst 0.339 ns); capacitance met | signoff_top_5 |
 | flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -0.1 ps (1 endpoint); SS shift and FF func pass; hold +6.8 ps at SS, +3.0 ps at FF | own script on top_route_4 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_5 and top_route_3 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_5 and top_route_4 |
 | top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS | signoff_top_5; own check on top_route_4 |
 | sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top | own checks |
 | top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows) on the partition SRAMs' supply bars | signoff_top_5; own check on top_route_4 |
