@@ -194,3 +194,108 @@ What remains, read on the sign-off export (SS and FF extraction, one-thread sess
 The setup path lost at least 53.6 ps between global routing's estimate (no endpoint under +53.5 ps)
 and sign-off, against 55 ps on top_route_3's worst path: the margin covers the loss on average but
 not on every path.
+
+Load-pin slew by fanout, and a fanout limit tried
+-------------------------------------------------
+
+A probe session (one thread each) read top_route_4 with sign-off's SS and FF extraction and the
+functional constraints, and took the worst slew at the load pins of every signal net with 16 loads
+or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - loads
+     - nets
+     - worst load slew, SS
+     - worst load slew, FF
+     - nets over 256 ps (SS / FF)
+   * - 16 to 31
+     - 873
+     - 219.0 ps
+     - 199.3 ps
+     - 0 / 0
+   * - 32 to 47
+     - 373
+     - 232.9 ps
+     - 213.7 ps
+     - 0 / 0
+   * - 48 to 63
+     - 147
+     - 276.0 ps
+     - 265.4 ps
+     - 1 / 1
+   * - 64 to 95
+     - 61
+     - 319.6 ps
+     - 338.9 ps
+     - 3 / 3
+   * - 96 and more
+     - 9
+     - 276.3 ps
+     - 290.0 ps
+     - 3 / 4
+
+Every net of 48 loads or more is a leaf of a buffer tree that the placement's repair built (218 such
+nets); the worst is ``place9654``'s. A fanout limit of 47 loads was tried in the flow's repair at
+placement and at global routing (run top_route_5_grt_fanout): the placement's repair found 218
+fanout violations and inserted 332 buffers in 243 nets. The extra buffer level sits on the
+multiplexer select trees that the worst setup paths cross, and timing fell at every later stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow estimate
+     - top_route_4 (no limit)
+     - top_route_5_grt_fanout (47 loads)
+   * - after the clock tree's setup repair
+     - -7.9 ps, 51 endpoints under 0
+     - -19.6 ps, 245 endpoints under 0
+   * - after the repair at global routing (55 ps margin)
+     - +55.0 ps
+     - +49.2 ps, 7 endpoints under the margin
+   * - after the slew sizing
+     - +53.5 ps
+     - +20.8 ps
+
+The run was not routed, and the limit was taken out of the flow again. The figures without the
+limit are those of top_route_5_grt, whose stages up to the clock tree have the same inputs as
+top_route_4's and gave the same figures (-7.9 ps after the clock tree; +55.0, +53.5 and +10.0 ps at
+global routing).
+
+Port drivers against a lower target
+-----------------------------------
+
+The 12 APB read-data port buffers that sign-off read over the limit were never sized, since global
+routing's estimate read them under the step's 0.256 ns target. ``size_for_slew`` now judges a driver
+whose net reaches a port of the top against that target divided by 1.5, the shortfall measured on
+those wires (at least 1.48), and logs each port driver's reading. On top_route_5_grt (commit
+of this change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing, flow estimate
+     - top_route_4_grt
+     - top_route_5_grt
+   * - after the flow's repair: setup
+     - +55.0 ps
+     - +55.0 ps
+   * - cells sized for slew (of them port drivers)
+     - 178 (0)
+     - 224 (47, BUFx2 to BUFx3, up to 0.231 ns before)
+   * - after sizing: setup / hold
+     - +53.5 / +6.0 ps
+     - +53.5 / +6.0 ps
+   * - at the end: setup / hold
+     - +53.5 / +10.0 ps
+     - +53.5 / +10.0 ps
+
+The same placement lets the estimate be set against sign-off's reading of top_route_4, pin by pin:
+before the step, top_route_5_grt's estimate reads the 12 port buffers that signoff_top_5 found over
+the limit at 0.217 to 0.248 ns, against sign-off's 0.354 to 0.378 ns, a ratio of 1.48 to 1.63 (1.58
+for the worst, ``output915``). The factor of 1.5 lies within that range, not above it; at BUFx3 the
+estimate reads 0.147 to 0.163 ns, which at the largest ratio is 0.27 ns, and sign-off read BUFx3 at
+0.252 ns on ``output911`` (probe above). The worst path before and after the step is now printed in the global routing log. Whether the 95-load
+leaf of ``place9654`` again reads over the limit after routing is left to top_route_5; the step does
+not judge load pins.

@@ -1,6 +1,8 @@
 # SLEW SIZING
 # Drivers that repair_design leaves over the slew limit on long wires are sized up here, by the
-# slew that timing reads at their pins, with the repair's margin (flow/snoop_filter/size_for_slew.tcl).
+# slew that timing reads at their pins, with the repair's margin (flow/snoop_filter/size_for_slew.tcl);
+# drivers of the top's ports against a target 1.5 times lower, the measured shortfall of the
+# estimate on those wires.
 # The limit is the cells' own (320 ps in every Liberty file of the platform). Global routing follows
 # the swaps and the legalised placement incrementally.
 source [file join [file dirname [info script]] size_for_slew.tcl]
@@ -14,11 +16,13 @@ proc ::route_placement_changes {name} {
   report_worst_slack -max
   report_worst_slack -min
 }
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 global_route -start_incremental
-set resized [size_for_slew 0.32 $::env(SLEW_MARGIN)]
+set resized [size_for_slew 0.32 $::env(SLEW_MARGIN) 3 1.5]
 utl::info FLW 43 "Slew sizing resized [llength $resized] cells."
 detailed_placement
 route_placement_changes slew_sizing
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 # HOLD AFTER SIZING
 # The larger cells speed some short paths: on the first global routing of top_route_4, hold fell

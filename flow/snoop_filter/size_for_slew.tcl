@@ -12,6 +12,12 @@
 # that, measured by timing after each swap, or the one with the lowest slew where none does. Cells
 # only grow. Passes repeat, at most PASSES, since a larger cell loads its own driver more. The
 # caller legalises the placement. Returns the names of the resized instances.
+#
+# A driver whose net reaches a port of the top is judged against the target divided by
+# PORT_FACTOR, since global routing's estimate of those long port wires reads their slew low:
+# on top_route_4 it read the 12 APB read-data port buffers under the 0.256 ns target, and
+# sign-off's extraction read them at up to 0.378 ns, at least 1.48 times as much
+# (runs/top_slew.rst). Each port driver's reading is logged.
 
 proc ::slew_candidates {master} {
   if {![regexp {^([A-Za-z0-9]+)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> family size vt]} {
@@ -48,11 +54,18 @@ proc ::pin_slew_ns {pin} {
   return [expr {[get_property $pin slew_max] * [sta::unit_scale time] / 1e-9}]
 }
 
-proc size_for_slew {limit margin {passes 3}} {
+proc ::drives_port {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net ne "" && [llength [get_ports -quiet -of_objects $net]] > 0}]
+}
+
+proc size_for_slew {limit margin {passes 3} {port_factor 1.0}} {
   set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set port_target [expr {$target / $port_factor}]
   set resized {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set over {}
+    set port_drivers 0
     foreach pin [get_pins -hierarchical -quiet -filter "direction == output"] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_hierarchical] || [get_property $cell is_memory] || [get_property $cell is_macro]
@@ -60,17 +73,25 @@ proc size_for_slew {limit margin {passes 3}} {
         continue
       }
       set slew [pin_slew_ns $pin]
-      if {$slew > $target} {
-        lappend over [list $pin $slew]
+      set pin_target $target
+      if {[drives_port $pin]} {
+        set pin_target $port_target
+        incr port_drivers
+        if {$pass == 1} {
+          utl::info FLW 44 "Slew sizing: port driver [get_full_name $pin] ([get_name [get_lib_cells -of_objects $cell]]) [format %.3f $slew] ns."
+        }
+      }
+      if {$slew > $pin_target} {
+        lappend over [list $pin $slew $pin_target]
       }
     }
-    utl::info FLW 40 "Slew sizing pass $pass: [llength $over] driver pins over [format %.3f $target] ns."
+    utl::info FLW 40 "Slew sizing pass $pass: [llength $over] driver pins over [format %.3f $target] ns, or over [format %.3f $port_target] ns for the $port_drivers port drivers."
     if {[llength $over] == 0} {
       break
     }
     set changed 0
     foreach item [lsort -real -decreasing -index 1 $over] {
-      lassign $item pin slew
+      lassign $item pin slew pin_target
       set cell [get_cells -of_objects $pin]
       set instance [get_full_name $cell]
       set master [get_name [get_lib_cells -of_objects $cell]]
@@ -88,7 +109,7 @@ proc size_for_slew {limit margin {passes 3}} {
           set best $name
           set best_slew $candidate_slew
         }
-        if {$candidate_slew <= $target} {
+        if {$candidate_slew <= $pin_target} {
           break
         }
       }
@@ -100,7 +121,7 @@ proc size_for_slew {limit margin {passes 3}} {
         }
         utl::info FLW 41 "Slew sizing: $instance $master to $best, [format %.3f $slew] to [format %.3f $best_slew] ns."
       } else {
-        utl::warn FLW 42 "Slew sizing: $instance ($master) stays at [format %.3f $slew] ns, no larger cell of its family meets [format %.3f $target] ns."
+        utl::warn FLW 42 "Slew sizing: $instance ($master) stays at [format %.3f $slew] ns, no larger cell of its family meets [format %.3f $pin_target] ns."
       }
     }
     if {$changed == 0} {
