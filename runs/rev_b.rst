@@ -157,3 +157,10 @@ to +35.1 ps and hold to +10.0 ps under the flow's estimate (409 setup endpoints 
 on it: the channel between the northern partitions is 8.0 um (limit 12 um), the margins 4 um, and the
 top's own cells take 35.8% of the core outside the partitions. Its detailed routing was stopped after
 15 minutes to leave the machine's memory to the Rev A top's ECO; the top of Rev B is not routed.
+
+top_revb_2, the Rev B top with the slew sizing of commit 6069f8e (global routing: +54.7 ps setup and
++9.8 ps hold under the estimate, 235 cells sized, ``runs/top_slew.rst``), routed clean in 9 passes of
+detailed routing (29,290 markers after the first, 0 after the last; 2 hours 12 minutes at 14 threads,
+26.2 GB peak), beside global routing runs of Rev A. Its global-routing stage predates the port-driver
+target of commit f3147a6, which a rebuild of Rev B would run; the routed database was finished as it
+stands (stage ``finish`` alone), and its global routing was not repeated.
