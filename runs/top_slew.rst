@@ -299,3 +299,39 @@ estimate reads 0.147 to 0.163 ns, which at the largest ratio is 0.27 ns, and sig
 0.252 ns on ``output911`` (probe above). The worst path before and after the step is now printed in the global routing log. Whether the 95-load
 leaf of ``place9654`` again reads over the limit after routing is left to top_route_5; the step does
 not judge load pins.
+
+Rev B's top on sign-off's extraction (top_revb_2, signoff_top_revb_1)
+---------------------------------------------------------------------
+
+top_revb_2 carries the slew sizing of commit 6069f8e (its global routing predates the port-driver
+target). Sign-off reads setup at -2.9 ps on one endpoint and 99 pins over the slew limit at SS (66 at
+TT, 81 at FF). Probe sessions (one thread each) read top_revb_2 and top_route_4 with sign-off's SS
+and FF extraction:
+
+- 50 of the 99 are input-port buffers of the update ports (``upd0`` to ``upd5``) whose pins stand
+  over a partition: the port's wire crosses the partition on M7 (154 um in both revisions) and
+  reaches its buffer at up to 0.42 ns (``input661/A``, ``upd1_data[33]``), driven by the
+  constraints' ``BUFx4``. In top_route_4 the same wires end in M6 about 17 um past the partition's
+  edge with 12 vias and read at most 0.316 ns; in top_revb_2 they run 25 to 80 um further on M2 to
+  M6 with up to 64 vias (routed DEF of each), since the placer put the buffers deeper in the
+  narrower spine. The sizing step cannot help: the driver is outside the block.
+- 47 are loads of high-fanout leaves of the placement's buffer trees, as in Rev A: ``place9185``
+  (99 loads, up to 0.327 ns at SS) and ``place9174`` (93 loads, up to 0.345 ns at SS); at FF the
+  misses are all of this kind (81 pins, up to 0.362 ns).
+- The update lines from the spine to the four partitions' pins (``u_update_routing.slice_upd_line``,
+  about 200 um each) reach the partitions' pins at up to 0.61 ns at SS in Rev B (108 nets over
+  0.32 ns) and 0.62 ns in Rev A (115 nets), although their drivers' own pin slew is under the
+  limit. Sign-off does not judge these pins, since the partition's timing view sets no slew limit on
+  its inputs, and flat timing reads their delay; but the slice was signed off with its inputs driven
+  by a ``BUFx4`` at its pins, so these slews lie outside what the slice was closed for. This is a
+  weakness found by the probe, not by a check.
+- The setup miss runs from ``upd0_valid`` (52 fF of port wire, 112 ps to the buffer) to
+  ``u_update_routing.port_valid[0]``; the port budget is referenced to an ingress register whose
+  clock arrives 64 ps after the capturing register's.
+
+Fixes that follow, none run yet: input-port buffers held at the spine's edge under their pins; the
+high-fanout leaves split by cloning their driver (two leaves of about half the loads each, without a
+new level, since the tried fanout limit cost 33 ps through the extra level); the partitions' update
+pins given the slice's slew limit in the flow's repair, so that repair buffers those lines; and the
+global-routing estimate of wire resistance compared with sign-off's extraction, since each of these
+misses was read under the limit by the estimate.
