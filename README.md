@@ -15,43 +15,44 @@ and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top
 
 ## Status
 
-Rev A is built to GDS at both levels. Rev B's partition is signed off and its top is being routed
-with the same flow. The block is not signed off: both partitions give SIGNOFF PASS, the Rev A top
-SIGNOFF OPEN.
+Both revisions are built to GDS at both levels. The block is not signed off: both partitions give
+SIGNOFF PASS; neither top does.
 
-- The partition gives SIGNOFF PASS (signoff_slice_8 on slice_route_5).
-- The top (top_route_4, the flow of commit 6069f8e) routed clean in 8 passes. Its whole sign-off run
-  (signoff_top_5, at commit e1e36e4) passes 25 checks and reads SIGNOFF FAIL: its record check
-  failed because `runs/signoff.csv` still held top_route_3's figures (setup -19.05 ps); the file now
-  holds signoff_top_5's, which no sign-off run has compared yet. Four checks are open, each in
-  `signoff/pending`:
-  - setup: -0.08 ps on one endpoint (-19.1 ps on four in top_route_3);
-  - slew: 13 pins over the limit at SS (30 before) and 39 at FF;
-  - static drop: 2.59%, a tool row;
-  - DRC: the M4.W.3 markers on the partitions' SRAM supply bars, a tool row.
-- What changed from top_route_3: drivers that repair_design left over the slew limit on long wires
-  are now sized by the slew that timing reads at their pins, and hold is repaired again after that;
-  the setup margin at global routing is 55 ps, the larger measured loss to sign-off
-  (`runs/top_slew.rst`). The cause of each remaining miss was read on sign-off's extraction: the
-  APB read-data port buffers, whose 157 um wires global routing's estimate reads at least 48% low,
-  and one 95-load buffer of a tracker pointer's fan-out in thin metal, which carries both the setup
-  path and every FF slew miss. Neither fix (a size floor for those port buffers, a fanout limit in
-  the flow's repair) has been run.
+- Partitions: SIGNOFF PASS for Rev A (signoff_slice_8 on slice_route_5) and Rev B (signoff_slice_revb_2
+  on slice_revb_5).
+- Rev A top, top_route_4 (flow of commit 6069f8e), judged by signoff_top_5 (commit e1e36e4): 25 checks
+  pass; setup -0.08 ps on one endpoint, 13 slew misses at SS and 39 at FF, and the IR and DRC tool rows
+  are open; its record check failed, since `runs/signoff.csv` then held top_route_3's figures.
+- Rev A top, top_route_5 (flow of commit f3147a6): global routing as top_route_4's (+53.5 ps setup,
+  +10.0 ps hold under the estimate) with the APB port buffers that sign-off read over the slew limit
+  now sized, since the slew step judges drivers of the top's ports against a target 1.5 times lower,
+  the measured shortfall of the estimate on those wires (`runs/top_slew.rst`). It was in detailed
+  routing at this commit and has no sign-off figures yet.
+- Rev B top, top_revb_2 (global routing of commit 6069f8e, before the port-driver target), routed clean
+  in 9 passes and was judged by signoff_top_revb_1 (commit 88ab236): 25 checks pass; setup -2.9 ps on
+  one endpoint (an update port's input), 99 slew misses at SS and 81 at FF, IR 1.85% on VDD and 2.11% on
+  VSS and 2,996 M4.W.3 markers (the same two tool rows as Rev A), and no record yet. Its own checks pass
+  except flat timing at SS in func (-0.9 ps, the same path), the IR sum and the tiled IR solve.
+- Slew misses of both tops were read on sign-off's extraction (`runs/top_slew.rst`): input-port wires
+  that cross a partition on M7 and end deep in Rev B's narrower spine (up to 0.42 ns at the buffer),
+  loads of high-fanout leaves of the placement's buffer trees (both revisions), and, not judged by
+  sign-off, update lines that reach the partitions' pins at up to 0.62 ns. A 47-load fanout limit in the
+  flow's repair split the leaves but cost 33 ps of setup at global routing and was taken out. The fixes
+  that follow (input buffers held at the spine's edge, leaves split by cloning their driver, the
+  slice's slew limit on its update pins in the flow's repair) are not run yet.
 - The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
   with "tool:": its IR solver loads each hardened partition at one node, and its DRC draws no pins for
-  the SRAMs inside a partition. Our own checks stand in for both. The tiled IR solve still misses: 1.59% on VDD at a clock
-  buffer beside the tracker SRAMs, and 1.98% on VSS at a corner far from a VSS bump (top_route_4).
+  the SRAMs inside a partition. Both were tried again with signoff 1.6d on top_revb_2 and read the same.
+  Our own checks stand in for both: `make check-m4-pads` passes on both tops; the tiled IR solve still
+  misses (Rev A 1.59% VDD and 1.98% VSS on top_route_4; Rev B 1.39% VDD, within 1.4%, and 1.89% VSS).
 - The top's ECO (`make top-eco`) repairs on the routed top and routes it again; it was not run on
-  top_route_4 and is not part of `make signoff` (`runs/top_eco.rst`).
-- Rev B: the flow and sign-off configurations take `REVISION=b`. The Rev B partition gives SIGNOFF PASS
-  (slice_revb_5, signoff_slice_revb_2, `runs/rev_b.rst`). The Rev B top (top_revb_2) reached global
-  routing with the new flow (setup +54.7 ps, hold +9.8 ps under the estimate, no overflow) and was
-  still in detailed routing at this commit; it has no sign-off figures yet.
+  either top and is not part of `make signoff` (`runs/top_eco.rst`).
 
-Figures come from the runs named in the table (see `runs/`): the slice from slice_route_5 and
-signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, and the top from
-top_route_4 and signoff_top_5 (flow of commit 6069f8e), except where a row names top_route_3 (flow of
-commit 895729d). Our own checks ran on top_route_4 after signoff_top_5.
+Figures come from the runs named in the table (see `runs/`): Rev A's slice from slice_route_5 and
+signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, Rev A's top from
+top_route_4 and signoff_top_5 (flow of commit 6069f8e), Rev B's top from top_revb_2 and
+signoff_top_revb_1 (global routing of commit 6069f8e, judged at commit 88ab236). Our own checks ran on
+top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,24 +66,24 @@ commit 895729d). Our own checks ran on top_route_4 after signoff_top_5.
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_2 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_2 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_2 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -16.4 to +8.5 ps at SS, +1.5 to +13.1 ps at FF | own check on top_route_4 |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.4 ps (SS); sign-off's clock checks pass | own check on slice_route_5 and top_route_4 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.9%, block 18.5% | own check on slice_route_5 and top_route_4 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -16.4 to +8.5 ps at SS, +1.5 to +13.1 ps at FF (Rev B -5.8 to +7.1 ps, +6.3 to +12.2 ps) | own check on top_route_4 (top_revb_2) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.4 ps (SS); Rev B slice 45.3 ps, top 71.1 ps; sign-off's clock checks pass | own check on slice_route_5 and top_route_4 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.9%, block 18.5% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5 and top_route_4 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
-| top global routing | no overflow | none | top_route_4 |
-| top detailed routing | no marker | none after 8 passes | top_route_4 |
+| top global routing | no overflow | none | top_route_4, top_route_5, top_revb_2 |
+| top detailed routing | no marker | none after 8 passes (Rev B 9) | top_route_4 (top_revb_2) |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_2, signoff_top_5 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -0.08 ps (1 endpoint; top_route_3 -19.1 ps on 4), hold +3.1 ps (FF) | signoff_top_5 |
-| top slew, capacitance, fanout | within limits | slew: 13 pins over 0.32 ns at SS (worst 0.378 ns), 12 at TT, 39 at FF (worst 0.339 ns); capacitance met | signoff_top_5 |
-| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -0.1 ps (1 endpoint); SS shift and FF func pass; hold +6.8 ps at SS, +3.0 ps at FF | own script on top_route_4 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_5 and top_route_4 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS | signoff_top_5; own check on top_route_4 |
-| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows) on the partition SRAMs' supply bars | signoff_top_5; own check on top_route_4 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -0.08 ps (1 endpoint; top_route_3 -19.1 ps on 4), hold +3.1 ps (FF); Rev B -2.9 ps (1 endpoint), hold +3.6 ps | signoff_top_5, signoff_top_revb_1 |
+| top slew, capacitance, fanout | within limits | slew: 13 pins over 0.32 ns at SS (worst 0.378 ns), 12 at TT, 39 at FF (worst 0.339 ns); Rev B 99 at SS (worst 0.422 ns), 66 at TT, 81 at FF; capacitance met | signoff_top_5, signoff_top_revb_1 |
+| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -0.1 ps (1 endpoint); SS shift and FF func pass; hold +6.8 ps at SS, +3.0 ps at FF; Rev B SS func setup -0.9 ps (1 endpoint), the rest pass, hold +3.8 ps at FF | own script on top_route_4 and top_revb_2 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_4, slice_revb_5, top_revb_2 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.39%, 1.89% | signoff_top_5, signoff_top_revb_1; own check on top_route_4, top_revb_2 |
+| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top; Rev B 2.09% and 2.33% on sign-off's | own checks |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), Rev B 2,996 (213 of 1,064), all on the partition SRAMs' supply bars | signoff_top_5, signoff_top_revb_1; own check on both |
 | channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; 64.1% of M7 tracks free in the layout; the abstract (top_route_3's, not rewritten for top_route_4) closes 38.5% | own checks on top_route_4 |
-| top power (workload, TT) | | 258.8 mW | signoff_top_5 |
+| top power (workload, TT) | | 258.8 mW (Rev B 258.4 mW) | signoff_top_5, signoff_top_revb_1 |
 
 ### Closed
 
@@ -105,36 +106,32 @@ commit 895729d). Our own checks ran on top_route_4 after signoff_top_5.
 
 ### Open
 
-- The top's four open sign-off checks on top_route_4, each in `signoff/pending`:
-  - Setup misses by 0.08 ps on one path from the tracker's head pointer into the snoop egress. It
-    runs through a 95-load buffer (`place9654`) in thin metal whose far loads see 0.3 ns of slew;
-    the path lost at least 53.6 ps between global routing's repair and sign-off.
-  - Slew: 12 APB read-data port buffers (BUFx2, 157 um from their pins) read up to 0.378 ns at SS,
-    since global routing's estimate of those wires is at least 48% low and the sizing step did not
-    see them; and at FF the 39 loads of the same 95-load buffer. A size floor for the port buffers
-    and a fanout limit in the flow's repair would address both; neither is run yet
-    (`runs/top_slew.rst`).
-  - The ECO on the routed top would repair both on the extracted wires, but it routes the whole top
-    again (about two hours at 14 threads), which moved the misses elsewhere on top_eco_8; it was not
-    run on top_route_4 and is not part of `make signoff`.
-  - Static drop: sign-off's solver reads 2.59%, with each partition as one load. Our tiled solve
-    reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between the
-    tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of
-    the assumed array, where M8 and M9 are already at the deck's widest (top_route_4, as on
-    top_route_3).
-  - DRC: the markers are the partitions' via pads on their SRAMs' supply bars, which the top's
-    DRC does not draw. Drawing the SRAM's pins into the partition's GDS broke the partition's own LVS
-    or DRC, so that was taken out again.
-- Flat timing at SS in func misses setup by 0.1 ps on the same path as sign-off (top_route_4).
-- The slice's register skew at SS is 64.0 ps against our 60 ps margin.
-- The IR sum is over 2% on sign-off's figures, and with the tiled top (2.11% and 2.44%).
-- Rev B:
-  - The partition is signed off. Its grid differs from Rev A's by the M5 straps at the SRAM halos
-    (review row R21); Rev A keeps the grid it was signed off with.
-  - The top (top_revb_2) was in detailed routing at this commit: the two tops route one after the
-    other, since each takes up to 25 GB. It has no sign-off figures yet.
-  - The Rev B hand-off views of the top, the pin comparison on routed data and release 1.0 wait for
-    it.
+- Rev A top (top_route_4, signoff_top_5), each in `signoff/pending`:
+  - Setup misses by 0.08 ps on one path from the tracker's head pointer into the snoop egress,
+    through a 95-load leaf buffer (`place9654`) in thin metal whose far loads see 0.3 ns of slew.
+  - Slew: 12 APB read-data port buffers (BUFx2) read up to 0.378 ns at SS, and at FF the 39 loads of
+    the same leaf. The port buffers are sized in top_route_5's global routing; the leaves are not
+    split yet (the fanout limit tried cost 33 ps of setup, `runs/top_slew.rst`).
+  - Static drop (tool row): sign-off's solver reads 2.59%, with each partition as one load. Our tiled
+    solve reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between
+    the tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump
+    of the assumed array.
+  - DRC (tool row): the markers are the partitions' via pads on their SRAMs' supply bars, which the
+    top's DRC does not draw.
+- Rev B top (top_revb_2, signoff_top_revb_1), each in `signoff/pending`: setup -2.9 ps on the input of
+  `upd0_valid`; 99 slew misses at SS, half of them the update ports' input buffers, placed deep in the
+  narrower spine, and the rest loads of high-fanout leaves; the same IR and DRC tool rows (1.85% and
+  2.11%; 2,996 markers). Its global routing predates the port-driver target, so a rebuild of Rev B
+  routes it again from that stage. No record of its figures is committed yet (`runs/signoff.csv`).
+- Flat timing at SS in func misses setup by 0.1 ps (Rev A) and 0.9 ps (Rev B) on the paths of sign-off.
+- The Rev A slice's register skew at SS is 64.0 ps against our 60 ps margin (Rev B's 45.3 ps).
+- The IR sum is over 2% on sign-off's figures in both revisions, and with the tiled top.
+- The update lines reach the partitions' pins at up to 0.62 ns of slew (both revisions); sign-off does
+  not judge those pins, and the slice was closed with its inputs driven by a `BUFx4` at its pins. A
+  weakness read by a probe, not by a check.
+- The Rev B partition's grid differs from Rev A's by the M5 straps at the SRAM halos (review row R21);
+  Rev A keeps the grid it was signed off with.
+- Release 1.0 and a clean `make signoff` of both revisions have not been run.
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
   SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
@@ -148,8 +145,8 @@ commit 895729d). Our own checks ran on top_route_4 after signoff_top_5.
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit e1e36e4 (15 minutes 38 seconds,
-beside the top's detailed routing).
+CI (`make test`) passed in a fresh clone with an empty HOME at commit 67ac137 (18 minutes 40 seconds,
+beside the top's detailed routing and a sign-off run).
 
 ### RTL freeze
 
