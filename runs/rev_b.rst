@@ -164,3 +164,40 @@ detailed routing (29,290 markers after the first, 0 after the last; 2 hours 12 m
 26.2 GB peak), beside global routing runs of Rev A. Its global-routing stage predates the port-driver
 target of commit f3147a6, which a rebuild of Rev B would run; the routed database was finished as it
 stands (stage ``finish`` alone), and its global routing was not repeated.
+
+Pin comparison on the routed tops
+---------------------------------
+
+``make compare-pins`` read Rev B's delivered top (top_revb_2's hand-off: routed DEF and abstract), both
+partitions' hand-off views, and Rev A's top as top_route_4 routed it (its DEF) with the abstract
+written on top_route_3 (pins are placed by the floorplan, which the two share); Rev A's top hand-off
+is not built yet. The report's head, and the first east pins::
+
+    PIN COMPARISON PASS
+
+    Rev A top    DEF build/keep_top_route_4/6_final.def
+                 LEF build/snoop_filter/abstract/snoop_filter.lef
+    Rev A slice  DEF build/handoff/rev_a/filter_slice/6_final.def
+                 LEF build/handoff/rev_a/filter_slice/filter_slice.lef
+    Rev B top    DEF build/handoff/rev_b/snoop_filter/6_final.def
+                 LEF build/handoff/rev_b/snoop_filter/snoop_filter.lef
+    Rev B slice  DEF build/handoff/rev_b/filter_slice/6_final.def
+                 LEF build/handoff/rev_b/filter_slice/filter_slice.lef
+
+    Rev A top    snoop_filter, outline 296.000 x 372.240 um, 1250 signal pins, 2 supply pins left out
+    Rev A slice  filter_slice, outline 140.000 x 150.120 um, 376 signal pins, 2 supply pins left out
+    Rev B top    snoop_filter, outline 272.320 x 372.240 um, 1250 signal pins, 2 supply pins left out
+    Rev B slice  filter_slice, outline 128.160 x 150.120 um, 376 signal pins, 2 supply pins left out
+
+    1 top pins move only on the east edge     pass  84 moved, 1166 kept
+    2 east pins keep their order and layers   pass  84 pins on M4 and M6
+    3 no top pin in the east strip            pass  strip from x = 272.320
+    4 partition pins on one edge, same order  pass  376 pins on the south edge
+    5 LEF and DEF agree                       pass  3252 pin views
+    ...
+    1 top pins move only on the east edge     pass  84 moved, 1166 kept
+    upd6_data[0]        M6       east    295.872  183.504  M6       east    272.192  183.504  moved   same   same
+    upd6_data[2]        M6       east    295.872  183.632  M6       east    272.192  183.632  moved   same   same
+    upd6_data[4]        M6       east    295.872  183.760  M6       east    272.192  183.760  moved   same   same
+    upd6_data[6]        M6       east    295.872  183.888  M6       east    272.192  183.888  moved   same   same
+    upd6_data[8]        M6       east    295.872  184.016  M6       east    272.192  184.016  moved   same   same
