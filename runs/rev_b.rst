@@ -195,7 +195,6 @@ is not built yet. The report's head, and the first east pins::
     4 partition pins on one edge, same order  pass  376 pins on the south edge
     5 LEF and DEF agree                       pass  3252 pin views
     ...
-    1 top pins move only on the east edge     pass  84 moved, 1166 kept
     upd6_data[0]        M6       east    295.872  183.504  M6       east    272.192  183.504  moved   same   same
     upd6_data[2]        M6       east    295.872  183.632  M6       east    272.192  183.632  moved   same   same
     upd6_data[4]        M6       east    295.872  183.760  M6       east    272.192  183.760  moved   same   same

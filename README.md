@@ -11,7 +11,8 @@ the crossbars, the snoop tracker, update routing, the epoch controller and the A
 The picture is the routed top of run top_route_4: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
-(slice_route_5), made by `scripts/layout_picture.py`.
+(slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_2), made by
+`scripts/layout_picture.py`.
 
 ## Status
 
@@ -82,7 +83,7 @@ top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
 | top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.39%, 1.89% | signoff_top_5, signoff_top_revb_1; own check on top_route_4, top_revb_2 |
 | sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top; Rev B 2.09% and 2.33% on sign-off's | own checks |
 | top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), Rev B 2,996 (213 of 1,064), all on the partition SRAMs' supply bars | signoff_top_5, signoff_top_revb_1; own check on both |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; 64.1% of M7 tracks free in the layout; the abstract (top_route_3's, not rewritten for top_route_4) closes 38.5% | own checks on top_route_4 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.1% of M7 tracks free in the layout (Rev B 62.8%); the abstract closes 38.5% (top_route_3's, not rewritten for top_route_4; Rev B's delivered abstract 40.4%) | own checks on top_route_4 and top_revb_2 |
 | top power (workload, TT) | | 258.8 mW (Rev B 258.4 mW) | signoff_top_5, signoff_top_revb_1 |
 
 ### Closed
