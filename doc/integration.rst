@@ -120,9 +120,38 @@ The top's figures miss its 1.4%. The tiled estimate errs high, since it leaves o
 grid; its VDD worst lies at a clock buffer between the tracker SRAMs in the spine, and its VSS worst at
 the north-east corner, 40 to 60 um from the nearest VSS bump of the array above.
 
-Rev B's partition has an M5 strap pair beside each SRAM halo side that faces rows, and reads 0.25%
-(1.7 mV) on VDD and 0.22% (1.5 mV) on VSS at sign-off (signoff_slice_revb_2). Rev B's top was still being routed
-when these notes were last changed and has no figures yet.
+Measured in Rev B (runs signoff_slice_revb_2 on slice_revb_5 and signoff_top_revb_1 on top_revb_2; the
+tiled estimate on top_revb_2). Rev B's partition has an M5 strap pair beside each SRAM halo side that
+faces rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - note
+   * - partition, fed at its M6 pins
+     - 0.25% (1.7 mV)
+     - 0.22% (1.5 mV)
+     - sign-off
+   * - top, from the bumps, each partition as one load
+     - 1.85% (12.9 mV)
+     - 2.11% (14.8 mV)
+     - sign-off
+   * - top, each partition as tiles by its placement
+     - 1.39%
+     - 1.89%
+     - estimate of our own (``make check-ir-spread REVISION=b``)
+
+Rev B's top misses its 1.4% on VSS by our estimate and on both rails by sign-off's. Every figure in
+these tables rests on the typical-only SRAM views and on the assumed bumps, and is an estimate in that
+sense.
+
+The update lines from the spine to the partitions' update pins reach those pins with up to 0.62 ns of
+slew at SS in both revisions (sign-off's extraction read by a probe), while the partition was closed
+with its inputs driven by a ``BUFx4`` at its pins. Flat timing across both levels includes these
+slews; the partition's own sign-off does not.
 
 Port drivers and loads
 ----------------------
