@@ -200,3 +200,11 @@ NPU tile. The block places no pin in this strip in either revision. Each partiti
 the right-hand partitions move 11.84 um west and the spine loses its east end. West, north and south pins
 keep their position and layer, and the east pins move to the new east edge in the same order. The M7
 reservation covers the new outline. RTL, netlist, constraints and targets are the same as in Rev A.
+
+What was run on Rev B: the partition's flow to GDS and its sign-off (SIGNOFF PASS, signoff_slice_revb_2);
+the top's flow to GDS (top_revb_2) and its sign-off (signoff_top_revb_1, SIGNOFF FAIL: setup -2.9 ps on
+the input path of ``upd0_valid``, 99 slew misses at SS, and the two sign-off limits on IR and DRC that
+also stand for Rev A); our checks of clock balance, scan shift, four-state reset, SLVT share, channels,
+M7 reservation in the layout and the delivered abstract, and the pin comparison (all pass); flat timing
+(-0.9 ps at SS in func, the path of sign-off) and the IR sum (2.09% and 2.33%), which miss. The hand-off
+views of Rev B's top were written from top_revb_2, which is not signed off.
