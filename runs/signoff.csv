@@ -87,3 +87,33 @@ snoop_filter,setup_slack_ns,-8.4e-05
 snoop_filter,synth_cells,45420
 snoop_filter,timed_endpoints,49564
 snoop_filter,wire_length_um,538143
+snoop_filter_revb,bench_backpressure_recovery_cycles,18
+snoop_filter_revb,bench_busy_slice_fill_loop_max_cycles,12
+snoop_filter_revb,bench_busy_slice_fills_per_cycle,0.25
+snoop_filter_revb,bench_cycles,11399
+snoop_filter_revb,bench_epoch_advances,2
+snoop_filter_revb,bench_epoch_advances_starved,1
+snoop_filter_revb,bench_fill_storm_updates_per_cycle,3.68
+snoop_filter_revb,bench_idle_latency_cycles,8
+snoop_filter_revb,bench_insert_drops,2075
+snoop_filter_revb,bench_insert_flood_updates_per_cycle,1
+snoop_filter_revb,bench_peak_one_slice_snoops_per_cycle,1
+snoop_filter_revb,bench_peak_random_snoops_per_cycle,3.3
+snoop_filter_revb,bench_peak_snoops_per_cycle,4
+snoop_filter_revb,bench_snoops_per_cycle,3
+snoop_filter_revb,bench_update_backlog_max,0
+snoop_filter_revb,bench_updates_per_cycle,2
+snoop_filter_revb,bench_workload_mean_latency_cycles,10.23
+snoop_filter_revb,cell_area_um2,8549.23
+snoop_filter_revb,core_area_um2,98535.2
+snoop_filter_revb,die_area_um2,101368
+snoop_filter_revb,excepted_endpoints,384
+snoop_filter_revb,exceptions,20
+snoop_filter_revb,hold_slack_ns,0.003637
+snoop_filter_revb,max_delays_ns,10.889
+snoop_filter_revb,period_ns,0.889
+snoop_filter_revb,power_mw,258.405
+snoop_filter_revb,setup_slack_ns,-0.002855
+snoop_filter_revb,synth_cells,45420
+snoop_filter_revb,timed_endpoints,49564
+snoop_filter_revb,wire_length_um,539285

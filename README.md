@@ -32,7 +32,8 @@ SIGNOFF PASS; neither top does.
 - Rev B top, top_revb_2 (global routing of commit 6069f8e, before the port-driver target), routed clean
   in 9 passes and was judged by signoff_top_revb_1 (commit 88ab236): 25 checks pass; setup -2.9 ps on
   one endpoint (an update port's input), 99 slew misses at SS and 81 at FF, IR 1.85% on VDD and 2.11% on
-  VSS and 2,996 M4.W.3 markers (the same two tool rows as Rev A), and no record yet. Its own checks pass
+  VSS and 2,996 M4.W.3 markers (the same two tool rows as Rev A); it had no record row, since
+  written from the same database by `signoff run --record` on the groups that give the figures. Its own checks pass
   except flat timing at SS in func (-0.9 ps, the same path), the IR sum and the tiled IR solve.
 - Slew misses of both tops were read on sign-off's extraction (`runs/top_slew.rst`): input-port wires
   that cross a partition on M7 and end deep in Rev B's narrower spine (up to 0.42 ns at the buffer),
@@ -123,7 +124,7 @@ top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
   `upd0_valid`; 99 slew misses at SS, half of them the update ports' input buffers, placed deep in the
   narrower spine, and the rest loads of high-fanout leaves; the same IR and DRC tool rows (1.85% and
   2.11%; 2,996 markers). Its global routing predates the port-driver target, so a rebuild of Rev B
-  routes it again from that stage. No record of its figures is committed yet (`runs/signoff.csv`).
+  routes it again from that stage.
 - Flat timing at SS in func misses setup by 0.1 ps (Rev A) and 0.9 ps (Rev B) on the paths of sign-off.
 - The Rev A slice's register skew at SS is 64.0 ps against our 60 ps margin (Rev B's 45.3 ps).
 - The IR sum is over 2% on sign-off's figures in both revisions, and with the tiled top.
