@@ -335,3 +335,11 @@ new level, since the tried fanout limit cost 33 ps through the extra level); the
 pins given the slice's slew limit in the flow's repair, so that repair buffers those lines; and the
 global-routing estimate of wire resistance compared with sign-off's extraction, since each of these
 misses was read under the limit by the estimate.
+
+``flow/snoop_filter/split_leaves.tcl`` holds the leaf split, prepared but not yet called by the flow.
+A probe session on top_route_5_grt (placement estimate) split the 69 leaves of more than 63 loads
+into two halves each, by the median of their loads' longer spread, and read setup (-6.32 ps) and hold
+(-34.49 ps, a scan path of the result table, the same before the split) unchanged under that
+estimate, as a split without a new level should. Two drivers (``place9868``, ``place9869``) read no
+connected input pin in the database and were left as they are; why is not found yet. Whether the
+split clears the load-pin misses is a question for a routed run.
