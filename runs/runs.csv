@@ -92,3 +92,5 @@ top_route_5_grt_fanout,2026-12-24,f3147a6,snoop_filter,global routing with a 47-
 top_route_5_grt,2026-12-24,f3147a6,snoop_filter,global routing (224 cells sized for slew of which 47 port drivers; 4 hold buffers after; no slew or capacitance miss under the estimate),48,45420,53.5,,10.0,0,,,,top_slew.rst
 top_revb_2,2026-12-24,6069f8e,snoop_filter,GDS (Rev B; detailed routing clean after 9 passes; 2 h 12 min at 14 threads; 26.2 GB; finished at 88ab236 from its routed database),48,45420,,,,0,0,8549.2,,rev_b.rst
 signoff_top_revb_1,2026-12-25,88ab236,snoop_filter,sign-off of top_revb_2 (SIGNOFF FAIL: setup -2.9 ps on 1 endpoint; slew 99 pins SS and 81 FF; ir 1.85%/2.11% and drc 2996 M4.W.3 as tool rows; no record row, written afterwards by signoff run --record --only on the figure groups of the same database),48,45420,-2.9,-2.9,3.6,0,2996,8549.2,,top_slew.rst
+top_route_5,2026-12-25,f3147a6,snoop_filter,GDS (detailed routing clean after 8 passes; 2 h 21 min at 14 threads beside a sign-off run; 26.2 GB),48,45420,,,,0,0,8572.2,,top_slew.rst
+signoff_top_6,2026-12-25,af8ea94,snoop_filter,sign-off of top_route_5 with --record (SIGNOFF OPEN: setup -5.7 ps on 1 endpoint; slew 1 pin SS and 39 FF; ir and drc tool rows),48,45420,-5.7,-5.7,1.6,0,3199,8572.2,,top_slew.rst

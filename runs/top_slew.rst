@@ -343,3 +343,36 @@ into two halves each, by the median of their loads' longer spread, and read setu
 estimate, as a split without a new level should. Two drivers (``place9868``, ``place9869``) read no
 connected input pin in the database and were left as they are; why is not found yet. Whether the
 split clears the load-pin misses is a question for a routed run.
+
+Routed: top_route_5 and signoff_top_6
+-------------------------------------
+
+top_route_5 (the flow of commit f3147a6) routed clean in 8 passes (30,211 markers after the first, 0
+after the last; 2 hours 21 minutes at 14 threads beside Rev B's sign-off, 26.2 GB peak).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_top_5 (top_route_4)
+     - signoff_top_6 (top_route_5)
+   * - setup at SS, func
+     - -0.08 ps, 1 endpoint (tracker head pointer to the egress)
+     - -5.7 ps, 1 endpoint (``upd0_valid`` to ``u_update_routing.port_valid[0]``)
+   * - driver and load pins over 0.32 ns at SS
+     - 13 (12 APB port buffers, worst 0.378 ns; ``_43588_/Y`` 0.324 ns)
+     - 1 (``_43588_/Y`` 0.324 ns)
+   * - pins over 0.32 ns at FF
+     - 39, loads of ``place9654``
+     - 39, loads of ``place9868`` (97 loads) and ``place9625`` (106), worst 0.333 ns
+
+The port-driver target took the APB port buffers under the limit, as predicted. The FF misses moved
+to two other leaves of the same kind, which the split prepared above would take. The setup path now
+runs from an update port's pin: its 51 fF of wire over the partition take 110 ps, and the port
+budget is referenced to ``u_update_routing.port_line[166]``, whose clock arrives 74 ps after that of
+the capturing register; Rev B's top misses on the same path (-2.9 ps). The spread of the clock over
+the update ports' registers, and the place of their input buffers, are the causes to work on.
+
+A probe (sign-off's extraction, one thread) also reads the partition-to-partition scan links
+(``u_slice1`` to ``u_slice2``, 212 um) at up to 0.446 ns at the receiving partition's pin at SS, a
+pin that sign-off does not judge; they are timed in shift mode at 10 ns.

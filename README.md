@@ -27,8 +27,14 @@ SIGNOFF PASS; neither top does.
 - Rev A top, top_route_5 (flow of commit f3147a6): global routing as top_route_4's (+53.5 ps setup,
   +10.0 ps hold under the estimate) with the APB port buffers that sign-off read over the slew limit
   now sized, since the slew step judges drivers of the top's ports against a target 1.5 times lower,
-  the measured shortfall of the estimate on those wires (`runs/top_slew.rst`). It was in detailed
-  routing at this commit and has no sign-off figures yet.
+  the measured shortfall of the estimate on those wires (`runs/top_slew.rst`). It routed clean in 8
+  passes (2 hours 21 minutes beside Rev B's sign-off). signoff_top_6 (at commit af8ea94,
+  recorded with `--record`): the 12 APB port buffers now pass; one driver stays at 0.324 ns at SS, and
+  at FF 39 loads of two high-fanout leaves read up to 0.333 ns; setup misses by 5.7 ps on the input of
+  `upd0_valid`, whose port budget is referenced to a register clocked 74 ps after the capturing one;
+  hold is met at +1.6 ps; the IR (2.59%, 2.35%) and DRC (3,199 markers) tool rows stand. Its verdict is
+  SIGNOFF OPEN: every miss is in `signoff/pending`. Our own checks on top_route_5 were still running at
+  this commit; the own-check figures below are top_route_4's.
 - Rev B top, top_revb_2 (global routing of commit 6069f8e, before the port-driver target), routed clean
   in 9 passes and was judged by signoff_top_revb_1 (commit 88ab236): 25 checks pass; setup -2.9 ps on
   one endpoint (an update port's input), 99 slew misses at SS and 81 at FF, IR 1.85% on VDD and 2.11% on
@@ -52,7 +58,8 @@ SIGNOFF PASS; neither top does.
 
 Figures come from the runs named in the table (see `runs/`): Rev A's slice from slice_route_5 and
 signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, Rev A's top from
-top_route_4 and signoff_top_5 (flow of commit 6069f8e), Rev B's top from top_revb_2 and
+top_route_5 and signoff_top_6 (flow of commit f3147a6) where a row names them, else top_route_4 and
+signoff_top_5 (flow of commit 6069f8e), Rev B's top from top_revb_2 and
 signoff_top_revb_1 (global routing of commit 6069f8e, judged at commit 88ab236). Our own checks ran on
 top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
 
@@ -73,19 +80,19 @@ top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
 | SLVT share of cells | <= 35% | slice 24.1%, top 5.9%, block 18.5% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5 and top_route_4 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
 | top global routing | no overflow | none | top_route_4, top_route_5, top_revb_2 |
-| top detailed routing | no marker | none after 8 passes (Rev B 9) | top_route_4 (top_revb_2) |
+| top detailed routing | no marker | none after 8 passes (Rev B 9) | top_route_5 (top_revb_2) |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_2, signoff_top_5 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -0.08 ps (1 endpoint; top_route_3 -19.1 ps on 4), hold +3.1 ps (FF); Rev B -2.9 ps (1 endpoint), hold +3.6 ps | signoff_top_5, signoff_top_revb_1 |
-| top slew, capacitance, fanout | within limits | slew: 13 pins over 0.32 ns at SS (worst 0.378 ns), 12 at TT, 39 at FF (worst 0.339 ns); Rev B 99 at SS (worst 0.422 ns), 66 at TT, 81 at FF; capacitance met | signoff_top_5, signoff_top_revb_1 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -5.7 ps (1 endpoint, an update port's input; top_route_4 -0.08 ps), hold +1.6 ps; Rev B -2.9 ps (1 endpoint), hold +3.6 ps | signoff_top_6, signoff_top_revb_1 |
+| top slew, capacitance, fanout | within limits | slew: 1 pin over 0.32 ns at SS (0.324 ns; top_route_4 13), 39 at FF (worst 0.333 ns); Rev B 99 at SS (worst 0.422 ns), 66 at TT, 81 at FF; capacitance met | signoff_top_6, signoff_top_revb_1 |
 | flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -0.1 ps (1 endpoint); SS shift and FF func pass; hold +6.8 ps at SS, +3.0 ps at FF; Rev B SS func setup -0.9 ps (1 endpoint), the rest pass, hold +3.8 ps at FF | own script on top_route_4 and top_revb_2 |
 | scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_4, slice_revb_5, top_revb_2 |
 | top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.39%, 1.89% | signoff_top_5, signoff_top_revb_1; own check on top_route_4, top_revb_2 |
 | sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top; Rev B 2.09% and 2.33% on sign-off's | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), Rev B 2,996 (213 of 1,064), all on the partition SRAMs' supply bars | signoff_top_5, signoff_top_revb_1; own check on both |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), Rev B 2,996 (213 of 1,064), all on the partition SRAMs' supply bars | signoff_top_6, signoff_top_revb_1; own check on top_route_4 and top_revb_2 |
 | channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.1% of M7 tracks free in the layout (Rev B 62.8%); the abstract closes 38.5% (top_route_3's, not rewritten for top_route_4; Rev B's delivered abstract 40.4%) | own checks on top_route_4 and top_revb_2 |
-| top power (workload, TT) | | 258.8 mW (Rev B 258.4 mW) | signoff_top_5, signoff_top_revb_1 |
+| top power (workload, TT) | | 258.8 mW (Rev B 258.4 mW) | signoff_top_6, signoff_top_revb_1 |
 
 ### Closed
 
