@@ -33,8 +33,10 @@ SIGNOFF PASS; neither top does.
   at FF 39 loads of two high-fanout leaves read up to 0.333 ns; setup misses by 5.7 ps on the input of
   `upd0_valid`, whose port budget is referenced to a register clocked 74 ps after the capturing one;
   hold is met at +1.6 ps; the IR (2.59%, 2.35%) and DRC (3,199 markers) tool rows stand. Its verdict is
-  SIGNOFF OPEN: every miss is in `signoff/pending`. Our own checks on top_route_5 were still running at
-  this commit; the own-check figures below are top_route_4's.
+  SIGNOFF OPEN: every miss is in `signoff/pending`. Our own checks on top_route_5: flat timing at SS in
+  func -6.7 ps on the same path, the rest of flat timing, clock balance, scan shift, four-state, SLVT,
+  channels, M7 (layout and its own abstract), M4 pads and cell counts pass; slice skew, the tiled IR and
+  the IR sum miss as before.
 - Rev B top, top_revb_2 (global routing of commit 6069f8e, before the port-driver target), routed clean
   in 9 passes and was judged by signoff_top_revb_1 (commit 88ab236): 25 checks pass; setup -2.9 ps on
   one endpoint (an update port's input), 99 slew misses at SS and 81 at FF, IR 1.85% on VDD and 2.11% on
@@ -61,7 +63,7 @@ signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_2, Rev A
 top_route_5 and signoff_top_6 (flow of commit f3147a6) where a row names them, else top_route_4 and
 signoff_top_5 (flow of commit 6069f8e), Rev B's top from top_revb_2 and
 signoff_top_revb_1 (global routing of commit 6069f8e, judged at commit 88ab236). Our own checks ran on
-top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
+top_route_5 after signoff_top_6 and on top_revb_2 after signoff_top_revb_1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,9 +77,9 @@ top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_2 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_2 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_2 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -16.4 to +8.5 ps at SS, +1.5 to +13.1 ps at FF (Rev B -5.8 to +7.1 ps, +6.3 to +12.2 ps) | own check on top_route_4 (top_revb_2) |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 75.4 ps (SS); Rev B slice 45.3 ps, top 71.1 ps; sign-off's clock checks pass | own check on slice_route_5 and top_route_4 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.9%, block 18.5% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5 and top_route_4 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -4.2 to +8.5 ps at SS, +1.6 to +13.1 ps at FF (Rev B -5.8 to +7.1 ps, +6.3 to +12.2 ps) | own check on top_route_5 (top_revb_2) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 76.2 ps (SS); Rev B slice 45.3 ps, top 71.1 ps; sign-off's clock checks pass | own check on slice_route_5, top_route_5, top_revb_2 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.9%, block 18.5% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5, top_route_5, top_revb_2 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
 | top global routing | no overflow | none | top_route_4, top_route_5, top_revb_2 |
 | top detailed routing | no marker | none after 8 passes (Rev B 9) | top_route_5 (top_revb_2) |
@@ -86,12 +88,12 @@ top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
 | top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | -5.7 ps (1 endpoint, an update port's input; top_route_4 -0.08 ps), hold +1.6 ps; Rev B -2.9 ps (1 endpoint), hold +3.6 ps | signoff_top_6, signoff_top_revb_1 |
 | top slew, capacitance, fanout | within limits | slew: 1 pin over 0.32 ns at SS (0.324 ns; top_route_4 13), 39 at FF (worst 0.333 ns); Rev B 99 at SS (worst 0.422 ns), 66 at TT, 81 at FF; capacitance met | signoff_top_6, signoff_top_revb_1 |
-| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -0.1 ps (1 endpoint); SS shift and FF func pass; hold +6.8 ps at SS, +3.0 ps at FF; Rev B SS func setup -0.9 ps (1 endpoint), the rest pass, hold +3.8 ps at FF | own script on top_route_4 and top_revb_2 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_4, slice_revb_5, top_revb_2 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.39%, 1.89% | signoff_top_5, signoff_top_revb_1; own check on top_route_4, top_revb_2 |
+| flat timing across the hierarchy, both modes | slack >= 0 | SS func setup -6.7 ps (1 endpoint); SS shift and FF func pass; hold +4.5 ps at SS, +3.0 ps at FF; Rev B SS func setup -0.9 ps (1 endpoint), the rest pass, hold +3.8 ps at FF | own script on top_route_5 and top_revb_2 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_5, slice_revb_5, top_revb_2 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.59% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.39%, 1.89% | signoff_top_6, signoff_top_revb_1; own check on top_route_5, top_revb_2 |
 | sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.11% and 2.44% with the tiled top; Rev B 2.09% and 2.33% on sign-off's | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), Rev B 2,996 (213 of 1,064), all on the partition SRAMs' supply bars | signoff_top_6, signoff_top_revb_1; own check on top_route_4 and top_revb_2 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.1% of M7 tracks free in the layout (Rev B 62.8%); the abstract closes 38.5% (top_route_3's, not rewritten for top_route_4; Rev B's delivered abstract 40.4%) | own checks on top_route_4 and top_revb_2 |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,199 M4.W.3 (228 of 1,140 windows), Rev B 2,996 (213 of 1,064), all on the partition SRAMs' supply bars | signoff_top_6, signoff_top_revb_1; own check on top_route_5 and top_revb_2 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.3% of M7 tracks free in the layout (Rev B 62.8%); the delivered abstract closes 38.6% (Rev B 40.4%) | own checks on top_route_5 and top_revb_2 |
 | top power (workload, TT) | | 258.8 mW (Rev B 258.4 mW) | signoff_top_6, signoff_top_revb_1 |
 
 ### Closed
@@ -132,7 +134,7 @@ top_route_4 after signoff_top_5 and on top_revb_2 after signoff_top_revb_1.
   narrower spine, and the rest loads of high-fanout leaves; the same IR and DRC tool rows (1.85% and
   2.11%; 2,996 markers). Its global routing predates the port-driver target, so a rebuild of Rev B
   routes it again from that stage.
-- Flat timing at SS in func misses setup by 0.1 ps (Rev A) and 0.9 ps (Rev B) on the paths of sign-off.
+- Flat timing at SS in func misses setup by 6.7 ps (Rev A, top_route_5) and 0.9 ps (Rev B) on the paths of sign-off.
 - The Rev A slice's register skew at SS is 64.0 ps against our 60 ps margin (Rev B's 45.3 ps).
 - The IR sum is over 2% on sign-off's figures in both revisions, and with the tiled top.
 - The update lines reach the partitions' pins at up to 0.62 ns of slew (both revisions); sign-off does
