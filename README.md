@@ -117,12 +117,13 @@ top_route_5 after signoff_top_6 and on top_revb_2 after signoff_top_revb_1.
 
 ### Open
 
-- Rev A top (top_route_4, signoff_top_5), each in `signoff/pending`:
-  - Setup misses by 0.08 ps on one path from the tracker's head pointer into the snoop egress,
-    through a 95-load leaf buffer (`place9654`) in thin metal whose far loads see 0.3 ns of slew.
-  - Slew: 12 APB read-data port buffers (BUFx2) read up to 0.378 ns at SS, and at FF the 39 loads of
-    the same leaf. The port buffers are sized in top_route_5's global routing; the leaves are not
-    split yet (the fanout limit tried cost 33 ps of setup, `runs/top_slew.rst`).
+- Rev A top (top_route_5, signoff_top_6), each in `signoff/pending`:
+  - Setup misses by 5.7 ps on the input of `upd0_valid` (51 fF of port wire over a partition, and a
+    port budget referenced to a register clocked 74 ps after the capturing one); Rev B misses on the
+    same path. On top_route_4 the worst path was another (-0.08 ps, through a 95-load leaf).
+  - Slew: one driver at 0.324 ns at SS, and at FF the loads of two high-fanout leaves (`place9868`,
+    `place9625`, up to 0.333 ns). The leaf split that would take them is prepared but not in the flow
+    (`flow/snoop_filter/split_leaves.tcl`, `runs/top_slew.rst`).
   - Static drop (tool row): sign-off's solver reads 2.59%, with each partition as one load. Our tiled
     solve reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between
     the tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump
