@@ -168,15 +168,14 @@ stands (stage ``finish`` alone), and its global routing was not repeated.
 Pin comparison on the routed tops
 ---------------------------------
 
-``make compare-pins`` read Rev B's delivered top (top_revb_2's hand-off: routed DEF and abstract), both
-partitions' hand-off views, and Rev A's top as top_route_4 routed it (its DEF) with the abstract
-written on top_route_3 (pins are placed by the floorplan, which the two share); Rev A's top hand-off
-is not built yet. The report's head, and the first east pins::
+``make compare-pins`` read both revisions' delivered views from ``make handoff``: Rev A's top from
+top_route_5 and Rev B's from top_revb_2, with both partitions' (an earlier run on top_route_4's DEF
+and top_route_3's abstract gave the same verdict). The report's head, and the first east pins::
 
     PIN COMPARISON PASS
 
-    Rev A top    DEF build/keep_top_route_4/6_final.def
-                 LEF build/snoop_filter/abstract/snoop_filter.lef
+    Rev A top    DEF build/handoff/rev_a/snoop_filter/6_final.def
+                 LEF build/handoff/rev_a/snoop_filter/snoop_filter.lef
     Rev A slice  DEF build/handoff/rev_a/filter_slice/6_final.def
                  LEF build/handoff/rev_a/filter_slice/filter_slice.lef
     Rev B top    DEF build/handoff/rev_b/snoop_filter/6_final.def

@@ -43,6 +43,9 @@ SIGNOFF PASS; neither top does.
   VSS and 2,996 M4.W.3 markers (the same two tool rows as Rev A); it had no record row, since
   written from the same database by `signoff run --record` on the groups that give the figures. Its own checks pass
   except flat timing at SS in func (-0.9 ps, the same path), the IR sum and the tiled IR solve.
+- Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, from the routed
+  databases named above (neither top signed off), and the pin comparison passes on them (84 east pins
+  moved in order, 1,166 kept; `runs/rev_b.rst`).
 - Slew misses of both tops were read on sign-off's extraction (`runs/top_slew.rst`): input-port wires
   that cross a partition on M7 and end deep in Rev B's narrower spine (up to 0.42 ns at the buffer),
   loads of high-fanout leaves of the placement's buffer trees (both revisions), and, not judged by
