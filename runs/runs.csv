@@ -94,3 +94,5 @@ top_revb_2,2026-12-24,6069f8e,snoop_filter,GDS (Rev B; detailed routing clean af
 signoff_top_revb_1,2026-12-25,88ab236,snoop_filter,sign-off of top_revb_2 (SIGNOFF FAIL: setup -2.9 ps on 1 endpoint; slew 99 pins SS and 81 FF; ir 1.85%/2.11% and drc 2996 M4.W.3 as tool rows; no record row, written afterwards by signoff run --record --only on the figure groups of the same database),48,45420,-2.9,-2.9,3.6,0,2996,8549.2,,top_slew.rst
 top_route_5,2026-12-25,f3147a6,snoop_filter,GDS (detailed routing clean after 8 passes; 2 h 21 min at 14 threads beside a sign-off run; 26.2 GB),48,45420,,,,0,0,8572.2,,top_slew.rst
 signoff_top_6,2026-12-25,af8ea94,snoop_filter,sign-off of top_route_5 with --record (SIGNOFF OPEN: setup -5.7 ps on 1 endpoint; slew 1 pin SS and 39 FF; ir and drc tool rows),48,45420,-5.7,-5.7,1.6,0,3199,8572.2,,top_slew.rst
+top_route_6_grt1,2026-12-25,634e72d,snoop_filter,global routing trial on a copy of Rev A's build: 71 leaves split after the repair at global routing (uncommitted placement of the step); setup fell to +42.3 ps under the estimate,48,45420,42.3,,10.0,0,,,,top_slew.rst
+top_route_6_grt2,2026-12-25,634e72d,snoop_filter,global routing trial: 72 leaves split ahead of global routing (the committed flow); +55.2 ps after the repair and +49.3 ps after slew sizing; hold +10.0 ps; not routed,48,45420,49.3,,10.0,0,,,,top_slew.rst

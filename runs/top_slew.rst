@@ -376,3 +376,42 @@ the update ports' registers, and the place of their input buffers, are the cause
 A probe (sign-off's extraction, one thread) also reads the partition-to-partition scan links
 (``u_slice1`` to ``u_slice2``, 212 um) at up to 0.446 ns at the receiving partition's pin at SS, a
 pin that sign-off does not judge; they are timed in shift mode at 10 ns.
+
+Leaf split in the flow
+----------------------
+
+The first draft of the split moved loads by pin name through the timer's ``connect_pin``; in a probe
+it left two buffers (``place9868``, ``place9869``) without an input connection, which a check of
+unconnected input pins showed. The connections are now made on the database and each new net's pin
+count is checked; a probe on top_route_5_grt then split 71 leaves (``place9868`` and ``place9625``
+among them) with no input pin left unconnected and timing unchanged under the placement estimate.
+
+Global routing trials on a copy of Rev A's build (the stages up to the clock tree of top_route_5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow estimate
+     - top_route_5_grt
+     - top_route_6_grt1 (split after the repair at global routing)
+     - top_route_6_grt2 (split ahead of global routing)
+   * - leaves split
+     - 0
+     - 71
+     - 72
+   * - setup after the flow's repair
+     - +55.0 ps
+     - +55.0 ps
+     - +55.2 ps
+   * - setup / hold at the end
+     - +53.5 / +10.0 ps
+     - +42.3 / +10.0 ps
+     - +49.3 / +10.0 ps (the slew sizing took 5.9 ps, against 1.5 ps without the split)
+
+Split after the repair, the clones' inputs and wires load the trees above them, and nothing repairs
+the paths that cross them.
+
+The flow now splits ahead of global routing (commit of this record). Against top_route_5_grt it
+ends 4.2 ps lower under the estimate, inside the 55 ps margin's measured range but below the loss
+that top_route_5's worst path took (at least 59 ps on ``upd0_valid``'s port path). It is judged at
+global routing only; no top has been routed with it.

@@ -42,7 +42,7 @@ TOP_STAGE_INPUTS = \
 	3_place=flow/snoop_filter/scan_stitch.tcl,flow/snoop_filter/place_repair.tcl \
 	4_cts=$(subst $(eval) ,$(comma),$(addprefix flow/snoop_filter/,pre_clock_tree.tcl post_clock_tree.tcl) \
 		flow/common/pre_cts.tcl flow/common/post_cts.tcl) \
-	5_route=flow/snoop_filter/global_route.tcl,flow/snoop_filter/global_route_end.tcl,flow/snoop_filter/size_for_slew.tcl \
+	5_route=flow/snoop_filter/global_route.tcl,flow/snoop_filter/global_route_end.tcl,flow/snoop_filter/size_for_slew.tcl,flow/snoop_filter/split_leaves.tcl \
 	6_finish=flow/snoop_filter/final_report.tcl$(if $(wildcard $(TOP_SLICE_GDS)),$(comma)$(TOP_SLICE_GDS))
 
 # SLICE VIEWS

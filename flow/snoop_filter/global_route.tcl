@@ -107,3 +107,16 @@ puts "Global routing blockages: [llength $::routing_blockages]"
 set ::env(SETUP_SLACK_MARGIN) 55
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
+
+# LEAF SPLITTING
+# Leaves of the placement's buffer trees with more than 63 loads: on sign-off's extraction their far
+# loads read up to 0.34 ns at FF on both tops, while no net of fewer than 48 loads read over 0.233 ns
+# (runs/top_slew.rst). Each gets a clone of its driver that takes half of its loads
+# (flow/snoop_filter/split_leaves.tcl); no level is added. It runs ahead of global routing, so that
+# the flow's repair there sees the clones: split after that repair, the clones' load on the trees
+# above them took setup from +53.5 to +42.3 ps under the estimate (top_route_6_grt1).
+source [file join [file dirname [info script]] split_leaves.tcl]
+set split [split_leaves 63]
+global_connect
+utl::info FLW 64 "Leaf split: [llength $split] leaves split."
+detailed_placement

@@ -1,8 +1,8 @@
-# LEAF SPLITTING (prepared, not yet called by the flow)
-# Probe on top_route_5_grt (placement estimate, one session): 69 leaves of more than 63 loads split,
-# setup and hold unchanged under that estimate; two drivers (place9868, place9869) read no connected
-# input pin in the database and were left as they are. Meant for the global routing stage ahead of
-# the slew sizing, with an incremental global route (runs/top_slew.rst).
+# LEAF SPLITTING
+# Meant for the global routing stage ahead of the slew sizing, with an incremental global route
+# (runs/top_slew.rst). A first draft moved loads by pin name through the timer's connect_pin and left
+# two buffers without an input connection in a probe; the connections are now made on the database,
+# and each new net's pin count is checked. The caller runs global_connect for the new cells' supplies.
 # A buffer or inverter that drives more than MAX_LOADS cell pins gets a clone of the same cell, fed
 # from the same input net, which takes the half of the loads on one side of the median of the loads'
 # longer spread. No level is added. Returns the names of the new instances.
@@ -39,22 +39,23 @@ proc ::split_leaves {max_loads} {
     }
     set in_net [$input getNet]
     set name "split_[$inst getName]"
-    set clone_net_name "${name}_net"
-    make_instance $name [lindex [get_lib_cells */$master] 0]
-    make_net $clone_net_name
-    connect_pin [$in_net getName] $name/[[$input getMTerm] getName]
-    connect_pin $clone_net_name $name/[[$driver getMTerm] getName]
+    set lib_master [[ord::get_db] findMaster $master]
+    set clone [odb::dbInst_create $block $lib_master $name]
+    if {$clone eq "NULL"} {
+      utl::error FLW 62 "Leaf split: $name was not made."
+    }
+    set clone_net [odb::dbNet_create $block "${name}_net"]
+    [$clone findITerm [[$input getMTerm] getName]] connect $in_net
+    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
     set sx 0; set sy 0
     foreach item $half {
       lassign $item key iterm x y
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      disconnect_pin [$net getName] $pin
-      connect_pin $clone_net_name $pin
+      $iterm disconnect
+      $iterm connect $clone_net
       incr sx $x; incr sy $y
     }
-    set clone [$block findInst $name]
-    if {$clone eq "NULL"} {
-      utl::error FLW 62 "Leaf split: $name was not made."
+    if {[llength [$clone_net getITerms]] != [llength $half] + 1} {
+      utl::error FLW 63 "Leaf split: ${name}_net holds [llength [$clone_net getITerms]] pins, not [expr {[llength $half] + 1}]."
     }
     $clone setLocation [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]
     $clone setPlacementStatus PLACED
