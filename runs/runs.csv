@@ -91,8 +91,8 @@ signoff_top_5,2026-12-24,e1e36e4,snoop_filter,sign-off of top_route_4 (SIGNOFF F
 top_route_5_grt_fanout,2026-12-24,f3147a6,snoop_filter,global routing with a 47-load fanout limit in the repairs at placement and global routing (the limit's file was not committed; taken out after this run): -19.6 ps after the clock tree and +20.8 ps after slew sizing under the estimate; not routed,48,45420,20.8,,8.2,0,,,,top_slew.rst
 top_route_5_grt,2026-12-24,f3147a6,snoop_filter,global routing (224 cells sized for slew of which 47 port drivers; 4 hold buffers after; no slew or capacitance miss under the estimate),48,45420,53.5,,10.0,0,,,,top_slew.rst
 top_revb_2,2026-12-24,6069f8e,snoop_filter,GDS (Rev B; detailed routing clean after 9 passes; 2 h 12 min at 14 threads; 26.2 GB; finished at 88ab236 from its routed database),48,45420,,,,0,0,8549.2,,rev_b.rst
-signoff_top_revb_1,2026-12-25,88ab236,snoop_filter,sign-off of top_revb_2 (SIGNOFF FAIL: setup -2.9 ps on 1 endpoint; slew 99 pins SS and 81 FF; ir 1.85%/2.11% and drc 2996 M4.W.3 as tool rows; no record row, written afterwards by signoff run --record --only on the figure groups of the same database),48,45420,-2.9,-2.9,3.6,0,2996,8549.2,,top_slew.rst
+signoff_top_revb_1,2026-12-25,88ab236,snoop_filter,sign-off of top_revb_2 (SIGNOFF FAIL: setup -2.9 ps on 1 endpoint; slew 99 pins SS and 81 FF; ir 1.85%/2.11% and drc 2996 M4.W.3 as tool rows; no record row: written afterwards by signoff run --record --only on the figure groups of the same database),48,45420,-2.9,-2.9,3.6,0,2996,8549.2,,top_slew.rst
 top_route_5,2026-12-25,f3147a6,snoop_filter,GDS (detailed routing clean after 8 passes; 2 h 21 min at 14 threads beside a sign-off run; 26.2 GB),48,45420,,,,0,0,8572.2,,top_slew.rst
 signoff_top_6,2026-12-25,af8ea94,snoop_filter,sign-off of top_route_5 with --record (SIGNOFF OPEN: setup -5.7 ps on 1 endpoint; slew 1 pin SS and 39 FF; ir and drc tool rows),48,45420,-5.7,-5.7,1.6,0,3199,8572.2,,top_slew.rst
-top_route_6_grt1,2026-12-25,634e72d,snoop_filter,global routing trial on a copy of Rev A's build: 71 leaves split after the repair at global routing (uncommitted placement of the step); setup fell to +42.3 ps under the estimate,48,45420,42.3,,10.0,0,,,,top_slew.rst
-top_route_6_grt2,2026-12-25,634e72d,snoop_filter,global routing trial: 72 leaves split ahead of global routing (the committed flow); +55.2 ps after the repair and +49.3 ps after slew sizing; hold +10.0 ps; not routed,48,45420,49.3,,10.0,0,,,,top_slew.rst
+top_route_6_grt1,2026-12-25,634e72d with an earlier form of 9afb288,snoop_filter,global routing trial on a copy of Rev A's build: 71 leaves split after the repair at global routing (uncommitted placement of the step); setup fell to +42.3 ps under the estimate,48,45420,42.3,,10.0,0,,,,top_slew.rst
+top_route_6_grt2,2026-12-25,634e72d with the changes of 9afb288,snoop_filter,global routing trial: 72 leaves split ahead of global routing (the committed flow); +55.2 ps after the repair and +49.3 ps after slew sizing; hold +10.0 ps; not routed,48,45420,49.3,,10.0,0,,,,top_slew.rst

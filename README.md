@@ -51,8 +51,10 @@ SIGNOFF PASS; neither top does.
   loads of high-fanout leaves of the placement's buffer trees (both revisions), and, not judged by
   sign-off, update lines that reach the partitions' pins at up to 0.62 ns. A 47-load fanout limit in the
   flow's repair split the leaves but cost 33 ps of setup at global routing and was taken out. The fixes
-  that follow (input buffers held at the spine's edge, leaves split by cloning their driver, the
-  slice's slew limit on its update pins in the flow's repair) are not run yet.
+  that follow are the leaf split by cloning its driver (in the flow since commit 9afb288, judged at
+  global routing only), input buffers held at the spine's edge under their pins, a balanced clock over
+  the update ports' registers and the slice's slew limit on its update pins in the flow's repair (not
+  written yet).
 - The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
   with "tool:": its IR solver loads each hardened partition at one node, and its DRC draws no pins for
   the SRAMs inside a partition. Both were tried again with signoff 1.6d on top_revb_2 and read the same.
@@ -125,8 +127,10 @@ top_route_5 after signoff_top_6 and on top_revb_2 after signoff_top_revb_1.
     port budget referenced to a register clocked 74 ps after the capturing one); Rev B misses on the
     same path. On top_route_4 the worst path was another (-0.08 ps, through a 95-load leaf).
   - Slew: one driver at 0.324 ns at SS, and at FF the loads of two high-fanout leaves (`place9868`,
-    `place9625`, up to 0.333 ns). The leaf split that would take them is prepared but not in the flow
-    (`flow/snoop_filter/split_leaves.tcl`, `runs/top_slew.rst`).
+    `place9625`, up to 0.333 ns). The flow at commit 9afb288 splits such leaves ahead of global routing
+    (`flow/snoop_filter/split_leaves.tcl`): judged at global routing only (72 leaves, setup +49.3 ps and
+    hold +10.0 ps under the estimate, 4.2 ps below top_route_5's), and no top is routed with it yet
+    (`runs/top_slew.rst`).
   - Static drop (tool row): sign-off's solver reads 2.59%, with each partition as one load. Our tiled
     solve reads 1.59% on VDD, at a clock buffer that the SRAM clock hook put in the channel between
     the tracker SRAMs, and 1.98% on VSS at the north-east corner, 40 to 60 um from the nearest VSS bump
