@@ -6,9 +6,9 @@ clean-miss for the line and have not filled it since. It is built in ASAP7 for 1
 0.63 V, 100 C) as four hardened copies of the slice partition `filter_slice` under a top level that holds
 the crossbars, the snoop tracker, update routing, the epoch controller and the APB registers.
 
-![snoop_filter, routed (top_route_4)](doc/pictures/snoop_filter_small.png)
+![snoop_filter, routed (top_route_5)](doc/pictures/snoop_filter_small.png)
 
-The picture is the routed top of run top_route_4: the four partitions, the spine with the tracker's
+The picture is the routed top of run top_route_5: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
 (slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_2), made by
