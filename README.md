@@ -164,8 +164,8 @@ top_route_5 after signoff_top_6 and on top_revb_2 after signoff_top_revb_1.
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit 67ac137 (18 minutes 40 seconds,
-beside the top's detailed routing and a sign-off run).
+CI (`make test`) passed in a fresh clone with an empty HOME at commit bf04845 (11 minutes 11 seconds, on an
+idle machine).
 
 ### RTL freeze
 
