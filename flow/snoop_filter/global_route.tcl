@@ -107,16 +107,27 @@ puts "Global routing blockages: [llength $::routing_blockages]"
 set ::env(SETUP_SLACK_MARGIN) 55
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
+# Least hold slack that the routed estimate must read after the hold repair at the end of this
+# stage: the largest loss measured between that estimate and sign-off on the update ports' input
+# paths, 8.4 ps on top_route_5 (top_revb_3: +3.2 ps there, -2.7 ps at sign-off); see
+# flow/snoop_filter/global_route_end.tcl.
+set ::env(HOLD_ROUTED_FLOOR) 8.4
 
 # LEAF SPLITTING
-# Leaves of the placement's buffer trees with more than 63 loads: on sign-off's extraction their far
-# loads read up to 0.34 ns at FF on both tops, while no net of fewer than 48 loads read over 0.233 ns
-# (runs/top_slew.rst). Each gets a clone of its driver that takes half of its loads
-# (flow/snoop_filter/split_leaves.tcl); no level is added. It runs ahead of global routing, so that
-# the flow's repair there sees the clones: split after that repair, the clones' load on the trees
-# above them took setup from +53.5 to +42.3 ps under the estimate (top_route_6_grt1).
+# Buffers and inverters with more than 47 loads: on sign-off's extraction the far loads of leaves
+# with more than 63 read up to 0.34 ns at FF on both tops, while no net of fewer than 48 loads read
+# over 0.233 ns (runs/top_slew.rst). With the split at more than 63 loads (top_route_6), the five
+# slew misses left were all on one INVx8 whose net the split's clone had taken to 63 loads (0.326 ns
+# at SS). Each such driver gets a clone of its cell that takes half of its loads
+# (flow/snoop_filter/split_leaves.tcl); no level is added. A second pass splits the drivers whose nets
+# the first pass's clones took over the limit. It runs ahead of global routing, so that the flow's
+# repair there sees the clones: split after that repair, the clones' load on the trees above them
+# took setup from +53.5 to +42.3 ps under the estimate (top_route_6_grt1).
 source [file join [file dirname [info script]] split_leaves.tcl]
-set split [split_leaves 63]
+set split [split_leaves 47]
+set split_second [split_leaves 47]
+utl::info FLW 65 "Leaf split, second pass: [llength $split_second] drivers split."
+set split [concat $split $split_second]
 global_connect
 utl::info FLW 64 "Leaf split: [llength $split] leaves split."
 detailed_placement

@@ -29,20 +29,127 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 # from +10.0 to +6.0 ps under the estimate, and on top_revb_2's to +0.5 ps. Hold is repaired again
 # to its margin. The repair routes its own changes incrementally, and the legalisation after it
 # is routed as after the flow's own repair.
-# The repair reads its own result before legalisation and routing: on the global routing of
-# top_route_6 it ended at +10.0 ps, and the estimate after routing read -4.5 ps on an update port's
-# input path (upd5_data[24] to u_update_routing.port_line[194]). It runs again, up to three rounds,
-# while the routed estimate reads a hold miss.
-for {set round 1} {$round <= 3} {incr round} {
+# The repair reads its own result before legalisation and routing, and the update ports' input
+# paths lose the most after it: on the global routing of top_route_6 the repair ended at +10.0 ps
+# and the estimate after routing read -4.5 ps on upd5_data[24] to u_update_routing.port_line[194];
+# in a first try of this stage with 250 split leaves, +10.0 ps and -4.8 ps on port_line[181]. Those
+# paths lose again between the routed estimate and sign-off: 8.4 ps on top_route_5, 5.9 ps on
+# top_revb_3 (+3.2 ps here, -2.7 ps at sign-off). So the repair runs again, up to four rounds, while
+# the routed estimate reads a hold miss anywhere or less than HOLD_ROUTED_FLOOR on the update ports'
+# input paths. From the second round the clock pins of the registers that those ports reach carry
+# a hold uncertainty larger than the clock's by the shortfalls of the rounds before, so the extra
+# margin goes to those paths alone: raising the repair's margin for the whole top instead found
+# 3,581 endpoints under it on Rev A and put 827 hold buffers on Rev B in one round (same try). The
+# pin uncertainty is removed at the end of the stage, so the stage's SDC is the project's.
+set ::update_inputs [get_ports {upd*_valid upd*_data[*]}]
+proc ::update_hold_slack {} {
+  set path [lindex [find_timing_paths -from $::update_inputs -path_delay min -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+set update_clock_pins {}
+foreach path [find_timing_paths -from $::update_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin]} {
+    lappend update_clock_pins $clock_pin
+  }
+}
+# The clock's own hold uncertainty, read from the timer (a pin's uncertainty replaces the clock's).
+set before [update_hold_slack]
+set_clock_uncertainty -hold 0 $update_clock_pins
+set clock_uncertainty [expr {[update_hold_slack] - $before}]
+unset_clock_uncertainty -hold $update_clock_pins
+if {$clock_uncertainty <= 0} {
+  utl::error FLW 69 "Update inputs: the clock hold uncertainty read from the timer is $clock_uncertainty ps."
+}
+utl::info FLW 68 [format "Update inputs: %d registers, clock hold uncertainty %.1f ps." \
+  [llength $update_clock_pins] $clock_uncertainty]
+set extra 0.0
+for {set round 1} {$round <= 4} {incr round} {
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # The update inputs' worst hold path as the repair leaves it and after routing, for the log.
+  report_checks -path_delay min -from $::update_inputs -format full_clock_expanded -fields {cap slew} -digits 1
   global_route -start_incremental
   detailed_placement
   route_placement_changes hold_after_sizing_$round
+  unset_clock_uncertainty -hold $update_clock_pins
+  report_checks -path_delay min -from $::update_inputs -format full_clock_expanded -fields {cap slew} -digits 1
   set hold_slack [sta::worst_slack -min]
-  utl::info FLW 67 [format "Hold repair round %d: worst hold slack %.2f ps after routing." $round $hold_slack]
-  if {$hold_slack >= 0} {
+  set update_slack [update_hold_slack]
+  utl::info FLW 67 [format "Hold repair round %d (update inputs' extra margin %.1f ps): worst hold slack %.2f ps, update inputs %.2f ps after routing." \
+    $round $extra $hold_slack $update_slack]
+  if {$hold_slack >= 0 && $update_slack >= $::env(HOLD_ROUTED_FLOOR)} {
     break
   }
+  if {$update_slack < $::env(HOLD_ROUTED_FLOOR)} {
+    set extra [expr {$extra + $::env(HOLD_ROUTED_FLOOR) - $update_slack}]
+  }
+  set_clock_uncertainty -hold [expr {$clock_uncertainty + $extra}] $update_clock_pins
+}
+unset_clock_uncertainty -hold $update_clock_pins
+
+# HOLD CELLS ON THE UPDATE INPUTS
+# Where the rounds leave the update inputs under the floor, the routed estimate of those paths has
+# moved with each round's changes near their registers rather than with the repair: on Rev B's
+# global routing the worst after each of four rounds was a path that the round had not touched
+# and that the repair had read above its target (round 4: port_line[4], no hold buffer, read at
+# least +22.6 ps before the round's routing and +3.0 ps after it). Each update input's register
+# then gets one hold delay cell (HB1xp67) ahead of its D pin, about 15 ps at FF, so that all of
+# them gain the same margin at once, and one more repair round follows. Registers whose setup
+# slack is under the setup margin plus 50 ps (about twice the cell's delay at SS) are left out: on
+# the first try the cell took 25.5 ps from upd0_valid's path through its gating (+31.2 ps left
+# under the estimate, against the 55 ps margin), while the data inputs keep about 160 ps.
+proc ::insert_update_hold_cells {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+  # The D pins are chosen before the netlist changes: the timer's paths do not outlive an edit.
+  # Nor does a path list outlive another timing query, so the endpoints are read first.
+  set endpoints {}
+  foreach path [find_timing_paths -from $::update_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set chosen {}
+  foreach pin $endpoints {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "D" && [get_property $pin slack_max] >= $::env(SETUP_SLACK_MARGIN) + 50} {
+      lappend chosen $iterm
+    }
+  }
+  set made {}
+  foreach iterm $chosen {
+    set name "update_hold_[llength $made]"
+    set cell [odb::dbInst_create $block $master $name]
+    if {$cell eq "NULL"} {
+      utl::error FLW 71 "Update inputs: $name was not made."
+    }
+    set net [$iterm getNet]
+    set cell_net [odb::dbNet_create $block "${name}_net"]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $cell_net
+    $iterm disconnect
+    $iterm connect $cell_net
+    lassign [$iterm getAvgXY] ok x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend made $name
+  }
+  return $made
+}
+if {$update_slack < $::env(HOLD_ROUTED_FLOOR)} {
+  global_route -start_incremental
+  set hold_cells [insert_update_hold_cells]
+  global_connect
+  detailed_placement
+  route_placement_changes update_hold_cells
+  utl::info FLW 70 [format "Update inputs: %d hold cells; worst hold slack %.2f ps, update inputs %.2f ps after routing." \
+    [llength $hold_cells] [sta::worst_slack -min] [update_hold_slack]]
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement
+  route_placement_changes hold_after_update_cells
+  report_checks -path_delay min -from $::update_inputs -format full_clock_expanded -fields {cap slew} -digits 1
+  utl::info FLW 67 [format "Hold repair after the hold cells: worst hold slack %.2f ps, update inputs %.2f ps after routing." \
+    [sta::worst_slack -min] [update_hold_slack]]
 }
 report_check_types -max_slew -max_capacitance -violators
 

@@ -38,7 +38,11 @@ proc ::split_leaves {max_loads} {
       continue
     }
     set in_net [$input getNet]
+    # A driver split again (a later pass) gets a numbered clone name.
     set name "split_[$inst getName]"
+    for {set k 2} {[$block findInst $name] ne "NULL"} {incr k} {
+      set name "split${k}_[$inst getName]"
+    }
     set lib_master [[ord::get_db] findMaster $master]
     set clone [odb::dbInst_create $block $lib_master $name]
     if {$clone eq "NULL"} {

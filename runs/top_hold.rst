@@ -1,0 +1,107 @@
+Hold on the update inputs, and the last slew misses, at the top
+===============================================================
+
+After top_route_6 and top_revb_3 the tops' sign-off runs left two kinds of miss (runs/top_slew.rst):
+five slew pins on one 63-load inverter net of Rev A (signoff_top_7), and hold on the update ports'
+input paths of Rev B (signoff_top_revb_2: -2.7 ps at SS on ``upd4_data[4]`` to
+``u_update_routing.port_line[140]``, -1.9 ps at FF). This record gives the cause of each and the
+flow's fix, as run on top_route_7 and top_revb_4.
+
+Slew: the leaf split's threshold
+--------------------------------
+
+The five pins were loads of ``_21107_``, driven by the ``INVx8`` ``_52657_``: 62 loads of its own,
+and a 63rd when the leaf split gave a clone's input to that net. The split took only drivers with
+more than 63 loads, while no net of fewer than 48 loads had read over 0.233 ns on sign-off's
+extraction (runs/top_slew.rst). The split now takes drivers with more than 47 loads, in two passes
+(the second for drivers whose nets the first pass's clones took over the limit; a driver split
+twice gets a numbered clone name). On the global routing of top_route_7 it split 250 drivers (26 in
+the second pass), ``_52657_`` among them (62 loads, 31 to ``split__52657_``); Rev B split 252.
+Setup after the repair at global routing stayed at its margin (+55.4 ps Rev A, +55.6 ps Rev B).
+
+Hold: what the update inputs' paths are
+---------------------------------------
+
+Each update input runs from its pin on the north or south edge, over a partition on M7, to an input
+buffer at the spine's edge and a register of ``u_update_routing``. The ports' budgets count from the
+mean clock arrival; those registers are clocked about 64 ps after it at SS on sign-off's extraction
+(``port_line[140]``: 473.1 ps against the reference register's 409.2 ps), and the data path is two
+or three buffers, so most of the 288 registers need hold delay.
+
+Global routing's hold repair, run in rounds since top_route_6, read its own result before
+legalisation and routing. The log of each round now prints the update inputs' worst hold path as the
+repair leaves it and after routing. On Rev B (fast corner; the same in every try):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extra margin on the update registers
+     - hold buffers
+     - update inputs' worst after routing
+   * - 1
+     - 0
+     - 25
+     - +3.54 ps (``port_line[3]``, no hold buffer; the repair had left every endpoint at +10.0 ps or more)
+   * - 2
+     - 4.9 ps
+     - 96
+     - +5.69 ps (``port_line[21]``, no hold buffer)
+   * - 3
+     - 7.6 ps
+     - 130
+     - +3.36 ps (``port_line[7]``)
+   * - 4
+     - 12.6 ps
+     - 267
+     - +3.04 ps (``port_line[4]``, no hold buffer; read at least +22.6 ps before the round's routing)
+
+The worst path after each round was one that the round had not touched: its estimate moved with
+the round's changes near the registers (legalisation and the incremental routing of the nets around
+them), by up to 19.6 ps, and not with the repair. The placement of the clock buffers and of the
+``port_line`` registers did not change between the clock tree stage and global routing (all
+compared by name and location). Which nets moved the estimate was not found.
+
+Two ways of adding margin were tried at global routing and taken out:
+
+- raising the repair's hold margin for the whole top after a round that missed (first try of this
+  stage): it found 3,581 endpoints under the raised margin on Rev A and put 827 hold buffers on
+  Rev B in one round, and was stopped;
+- a hold cell on every update input's register: the cell took 25.5 ps from ``upd0_valid``'s setup
+  path through its gating (+31.2 ps left under the estimate against the 55 ps setup margin).
+
+The flow now:
+
+1. runs the hold repair in rounds while the routed estimate reads a miss anywhere or less than
+   8.4 ps on the update inputs (the largest loss measured from that estimate to sign-off, on
+   top_route_5). From the second round the update registers' clock pins carry a hold uncertainty
+   larger than the clock's by the shortfalls so far, so the extra margin goes to those paths only;
+   the pin uncertainty is removed before the stage writes its SDC;
+2. if the rounds end under the floor, puts one ``HB1xp67`` hold cell ahead of the D pin of each
+   update register whose setup slack is at least the setup margin plus 50 ps (the data inputs keep
+   about 160 ps; the valid inputs are left out), then runs one more repair round.
+
+Global routing of both tops with this flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - hold rounds
+     - hold cells
+     - setup / hold / update inputs' hold after routing (estimate)
+   * - top_route_7 (Rev A)
+     - 2 (11 and 477 hold buffers; extra margin 13.2 ps in round 2)
+     - none (step 2 not reached)
+     - +55.4 / +10.0 / +18.9 ps
+   * - top_revb_4 (Rev B)
+     - 4 (25, 96, 130 and 267 hold buffers), then one after the cells
+     - 204 (78 data registers had less setup slack than the bar, 6 valid registers left out)
+     - +55.3 / +10.0 / +15.4 ps
+
+Rev A's global routing ran before the cell step and the log lines of the path reports were added to
+the stage's script; the step does not run where the rounds end at the floor, so its database is the
+one the committed script gives, and the stage's sums were taken again for the new script without
+running it (the cache's adopt step). The first two tries of the cell step on Rev B stopped in the
+timer (a path list read after the netlist or the timing had changed); the endpoints are now read
+first. Neither global routing has overflow.
