@@ -105,3 +105,8 @@ top_revb_3,2026-12-25,13bfd11,snoop_filter,GDS of Rev B (global routing +55.6 ps
 signoff_top_revb_2,2026-12-25,13bfd11,snoop_filter,sign-off of top_revb_3 with --record (SIGNOFF FAIL: levels failed since the Rev B slice's GDS had been written again after its own run so no partition power was counted; setup +25.2 ps; hold -2.7 ps SS and -1.9 ps FF on update inputs; slew 1 pin SS; drc 2944 M4.W.3 tool row),48,45420,25.2,0,-2.7,0,2944,8601.2,,top_slew.rst
 signoff_slice_revb_3,2026-12-25,13bfd11,filter_slice,sign-off of slice_revb_5 again on its GDS as written again this session (SIGNOFF PASS; setup +20.4 ps; hold +5.7 ps; IR 0.25%),48,25030,20.4,0,5.7,0,0,5415.2,,rev_b.rst
 revb_power_ir,2026-12-25,13bfd11,snoop_filter,levels and power and ir groups of top_revb_3 run again with --only --record after signoff_slice_revb_3 (levels pass; 258.5 mW; IR 1.85% VDD and 2.11% VSS as a tool row),48,45420,,,,,,,,top_slew.rst
+top_revb_4_grt1,2026-12-25,a951afa with trial changes,snoop_filter,global routing trials of both tops (stopped in the hold rounds): leaf split at more than 47 loads in two passes (Rev A 250 leaves; Rev B 252); hold margin raised for the whole top after a round that missed: Rev A found 3581 endpoints under it and Rev B put 827 hold buffers in one round,48,45420,55.4,,-4.8,0,,,,top_hold.rst
+top_revb_4_grt2,2026-12-25,a951afa with trial changes,snoop_filter,Rev B global routing trial: extra hold margin on the update registers' clock pins only; rounds read +3.54/+5.69/+3.36/+3.04 ps on the update inputs after routing (the worst each time a path the round had not touched); not routed,48,45420,55.6,,3.0,0,,,,top_hold.rst
+top_revb_4_grt3,2026-12-25,a951afa with trial changes,snoop_filter,Rev B global routing trial: then a hold cell on every update register: update inputs +15.35 ps but the cell took 25.5 ps from upd0_valid's setup path (+31.2 ps under the estimate); not routed,48,45420,31.2,,10.0,0,,,,top_hold.rst
+top_route_7,2026-12-25,7db2bf3,snoop_filter,GDS of Rev A (global routing +55.4 ps setup and +10.0 ps hold under the estimate with 250 split leaves and two hold rounds; detailed routing clean after the last pass; 2 h 2 min at 14 threads; 25.4 GB),48,45420,55.4,,10.0,0,0,8665.2,,top_hold.rst
+signoff_top_8,2026-12-25,7db2bf3,snoop_filter,sign-off of top_route_7 with --record (SIGNOFF FAIL on clocks only: clock-pin slew 62.1 ps at TT on 4 pins of one tracker leaf net against 60 ps; setup +19.9 ps and hold +5.8 ps met; electrical passes; ir and drc tool rows; drc 3109 M4.W.3),48,45420,19.9,0,5.8,0,3109,8665.2,,top_hold.rst

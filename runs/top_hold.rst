@@ -105,3 +105,52 @@ one the committed script gives, and the stage's sums were taken again for the ne
 running it (the cache's adopt step). The first two tries of the cell step on Rev B stopped in the
 timer (a path list read after the netlist or the timing had changed); the endpoints are now read
 first. Neither global routing has overflow.
+
+Rev A routed and judged: top_route_7 and signoff_top_8
+------------------------------------------------------
+
+top_route_7 (the flow of commit 7db2bf3) routed clean (29,430 markers after the first pass, 0 after
+the last; 2 hours 2 minutes at 14 threads, 25.4 GB peak). signoff_top_8 (``signoff run --record -j 4``,
+beside Rev B's routing) read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_top_7 (top_route_6)
+     - signoff_top_8 (top_route_7)
+   * - setup at SS, func
+     - +8.1 ps
+     - +19.9 ps
+   * - hold, worst corner
+     - +2.6 ps (FF)
+     - +5.8 ps (FF; +25.0 ps at SS)
+   * - pins over 0.32 ns (electrical)
+     - 5 at SS, 3 at FF
+     - none
+   * - clock-pin slew at TT (at most 60 ps)
+     - met
+     - 62.1 ps on 4 of 11,335 pins
+   * - IR drop VDD / VSS (tool row)
+     - 2.59 / 2.35%
+     - 2.59 / 2.35%
+   * - DRC (tool row)
+     - 3,161 M4.W.3
+     - 3,109 M4.W.3
+   * - power
+     - 259.0 mW
+     - 259.2 mW
+
+The slew and hold misses that this record was about are gone at Rev A. The new miss is the clock
+pins' slew at TT. All four pins are loads of one leaf net of the tracker,
+``clknet_3_0_0_u_snoop_tracker.g_port[3].g_slot[13].slot_clock``: a ``BUFx12`` with 18 loads in a
+15 by 17 um box, 11.9 fF on sign-off's extraction. A session of our own on that extraction (TT, the
+functional constraints) reads 21.2 ps at the buffer's output, 30.8 ps at its input, and 28.6 to
+62.1 ps at its loads, rising with distance from the buffer (``stored[45]``, ``[47]``, ``[54]``,
+``[60]`` over 60 ps). The rise is in the routed wire, not in the tree's drive: the net's route in the
+routed DEF is 65.6 um long, 17.0 um on M2, 37.5 um on M3 and 11.1 um on M4 (its
+siblings ``clknet_3_1_0`` and ``clknet_3_2_0`` of the same gated clock: 47.4 and 59.7 um, also mostly
+M2 to M4). The clock tree stage is the same as top_route_6's, which passed this check; what
+changed around the net is the cells added at global routing (250 split leaves against 72, and 758
+hold buffers in all), and with them its route, which top_route_6's was not kept to compare. The fix belongs in the clock nets' routing (a lowest layer for clock nets above M3, or a width rule
+for clock leaves) and needs a new routing run; it stays open in ``signoff/pending``.

@@ -6,9 +6,9 @@ clean-miss for the line and have not filled it since. It is built in ASAP7 for 1
 0.63 V, 100 C) as four hardened copies of the slice partition `filter_slice` under a top level that holds
 the crossbars, the snoop tracker, update routing, the epoch controller and the APB registers.
 
-![snoop_filter, routed (top_route_6)](doc/pictures/snoop_filter_small.png)
+![snoop_filter, routed (top_route_7)](doc/pictures/snoop_filter_small.png)
 
-The picture is the routed top of run top_route_6: the four partitions, the spine with the tracker's
+The picture is the routed top of run top_route_7: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
 (slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_2), made by
@@ -21,24 +21,28 @@ SIGNOFF PASS; neither top does.
 
 - Partitions: SIGNOFF PASS for Rev A (signoff_slice_8 on slice_route_5) and Rev B (signoff_slice_revb_3
   on slice_revb_5).
-- Rev A top, top_route_6 (flow of commit 13bfd11), routed clean in 8 passes (1 hour 35 minutes, 25.2 GB),
-  judged by signoff_top_7 (at commit 13bfd11, `--record`): setup is met at +8.1 ps and hold at +2.6 ps
-  at every corner in both modes; 25 checks pass. Open: 5 pins over the slew limit at SS and 3 at FF, all
-  loads of one 63-load inverter net (worst 0.326 ns), and the IR (2.59%, 2.35%) and DRC (3,161 M4.W.3
-  markers) tool rows. Its verdict read SIGNOFF FAIL only because `signoff/pending` still held the setup
-  row of signoff_top_6, which nothing failed under. That row is now removed: a run of the slack and
-  electrical groups alone on the same database (`--only`, SIGNOFF PARTIAL) then passes slack and leaves
-  electrical open under its row. Every other miss is in `signoff/pending`; a whole run with the new
-  rows was not made.
-- What changed for top_route_6 (`runs/top_slew.rst`): sign-off's extraction showed that the update
+- Rev A top, top_route_7 (flow of commit 7db2bf3), routed clean (2 hours 2 minutes, 25.4 GB), judged by
+  signoff_top_8 (at commit 7db2bf3, `--record`): setup is met at +19.9 ps and hold at +5.8 ps at every
+  corner in both modes, and no pin is over the slew limit; 26 checks pass. Its verdict is SIGNOFF FAIL
+  on one check: the clock pins' slew at TT is 62.1 ps against 60 ps on 4 of 11,335 pins, all loads of
+  one leaf net of the tracker whose route runs mostly on M2 and M3 (`runs/top_hold.rst`); top_route_6
+  had met it. That miss now has a row in `signoff/pending`, and the IR (2.59%, 2.35%) and DRC (3,109
+  M4.W.3 markers) tool rows stay open.
+- What changed for top_route_7 (`runs/top_hold.rst`): the leaf split now takes every buffer or
+  inverter with more than 47 loads, in two passes (250 drivers), which split the inverter whose 63
+  loads held all of top_route_6's slew misses. The hold rounds at global routing now aim at 8.4 ps on
+  the update ports' input paths, the largest loss measured from that estimate to sign-off, with the
+  extra margin put on those registers' clock pins alone; where the rounds fall short, each update
+  data register gets one hold delay cell (Rev B: 204), since the estimate of those paths moved by up to
+  19.6 ps with each round's changes around them. Raising the hold margin of the whole top was tried
+  and taken out (827 hold buffers in one round on Rev B), as was a cell on the valid inputs (25.5 ps
+  of setup lost on `upd0_valid`).
+- Before that, for top_route_6 (`runs/top_slew.rst`): sign-off's extraction showed that the update
   ports' M7 wires over the partitions ran on adjacent tracks, with coupling 57% of their capacitance in
-  Rev A and 64% in Rev B, which the flow's estimate does not model (the setup miss of signoff_top_6 lay
-  on such a wire, `upd0_valid`, 17.9 fF of coupling to each of two neighbours). The update pins now
-  stand on every third free M7 track, the input buffers of the north and south pins at the spine's edge
-  under their pins, the high-fanout leaves are split by cloning their driver (72), and the hold repair
-  at global routing repeats while the routed estimate misses. A three-times M7 spacing rule on those
-  wires was tried at global routing twice and taken out (overflow at the pins; detours round the
-  partitions). The 39 FF slew misses and the setup miss of signoff_top_6 are gone.
+  Rev A and 64% in Rev B, which the flow's estimate does not model. The update pins stand on every
+  third free M7 track and the input buffers of the north and south pins at the spine's edge under
+  their pins; a three-times M7 spacing rule on those wires was tried at global routing twice and taken
+  out (overflow at the pins; detours round the partitions).
 - Rev B top, top_revb_3 (flow of commit 13bfd11), routed clean in 9 passes (1 hour 58 minutes,
   26.1 GB), judged by signoff_top_revb_2 (`--record`): setup met at +25.2 ps (was -2.9 ps); one slew
   miss at SS (`input678/A` 0.325 ns; was 99) and none at FF (was 81); hold misses by 2.7 ps at SS and
@@ -65,9 +69,9 @@ SIGNOFF PASS; neither top does.
 
 Figures come from the runs named in the table (see `runs/`): Rev A's slice from slice_route_5 and
 signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_3, Rev A's top from
-top_route_6 and signoff_top_7, Rev B's top from top_revb_3 and signoff_top_revb_2 (flows and
-judgements at commit 13bfd11, records at the commits after it). Our own checks ran on top_route_6
-after signoff_top_7; on Rev B, only `make check-m4-pads` and flat timing ran on top_revb_3, and the
+top_route_7 and signoff_top_8 (flow and judgement at commit 7db2bf3), Rev B's top from top_revb_3 and
+signoff_top_revb_2 (flow and judgement at commit 13bfd11; records at the commits after them). Our own
+checks ran on top_route_7 after signoff_top_8; on Rev B, only `make check-m4-pads` and flat timing ran on top_revb_3, and the
 rest of them still read top_revb_2.
 
 | target | specification | measured | run |
@@ -82,24 +86,25 @@ rest of them still read top_revb_2.
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_3 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_3 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_3 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -16.8 to +9.5 ps at SS, +1.0 to +13.6 ps at FF (Rev B -5.8 to +7.1 ps, +6.3 to +12.2 ps) | own check on top_route_6 (top_revb_2) |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.7 ps (SS); Rev B slice 45.3 ps, top 71.1 ps; sign-off's clock checks pass | own check on slice_route_5, top_route_6, top_revb_2 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.8%, block 18.5% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5, top_route_6, top_revb_2 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -10.4 to +10.0 ps at SS, +4.7 to +14.2 ps at FF (Rev B -5.8 to +7.1 ps, +6.3 to +12.2 ps) | own check on top_route_7 (top_revb_2) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.1 ps (SS); Rev B slice 45.3 ps, top 71.1 ps | own check on slice_route_5, top_route_7, top_revb_2 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5, top_route_7, top_revb_2 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
-| top global routing | no overflow | none | top_route_6, top_revb_3 |
-| top detailed routing | no marker | none after 8 passes (Rev B 9) | top_route_6 (top_revb_3) |
+| top global routing | no overflow | none | top_route_7, top_revb_3 |
+| top detailed routing | no marker | none (Rev B after 9 passes) | top_route_7 (top_revb_3) |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_3, signoff_top_5 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +8.1 ps, hold +2.6 ps (top_route_5: -5.7 ps on an update port's input); Rev B setup +25.2 ps, hold -2.7 ps at SS and -1.9 ps at FF (update ports' inputs, 1 to 2 endpoints) | signoff_top_7, signoff_top_revb_2 |
-| top slew, capacitance, fanout | within limits | slew: 5 pins over 0.32 ns at SS (worst 0.326 ns), 3 at FF, all loads of one net (top_route_5: 1 and 39); Rev B 1 at SS (0.325 ns), none at FF (top_revb_2: 99 and 81); capacitance met | signoff_top_7, signoff_top_revb_2 |
-| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +8.1 ps, hold +12.8 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +25.2 ps, hold -5.4 ps at SS on 2 endpoints in both modes, FF passes (hold +4.3 ps) | own script on top_route_6 and top_revb_3 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_6, slice_revb_5, top_revb_2 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.57% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11% (top_revb_3), tiled 1.39%, 1.89% (top_revb_2) | signoff_top_7, signoff_top_revb_2 with its IR group run again; own check on top_route_6, top_revb_2 |
-| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.09% and 2.44% with the tiled top (top_route_6); Rev B 2.09% and 2.33% on sign-off's | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,161 M4.W.3, Rev B 2,944, all on the partition SRAMs' supply bars | signoff_top_7, signoff_top_revb_2; own check on top_route_6 and top_revb_3 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.1% of M7 tracks free in the layout (Rev B 62.8%); the abstract closes 38.6% (top_route_5's; Rev B 40.4%) | own checks on top_route_6 (abstract of top_route_5) and top_revb_2 |
-| top power (workload, TT) | | 259.0 mW (Rev B 258.5 mW) | signoff_top_7, signoff_top_revb_2 with its power group run again |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +19.9 ps, hold +5.8 ps; Rev B setup +25.2 ps, hold -2.7 ps at SS and -1.9 ps at FF (update ports' inputs, 1 to 2 endpoints) | signoff_top_8, signoff_top_revb_2 |
+| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 at SS (0.325 ns), none at FF (top_revb_2: 99 and 81); capacitance met | signoff_top_8, signoff_top_revb_2 |
+| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 62.1 ps on 4 of 11,335 pins (top_route_6 met it); Rev B met | signoff_top_8, signoff_top_revb_2 |
+| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +18.3 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +25.2 ps, hold -5.4 ps at SS on 2 endpoints in both modes, FF passes (hold +4.3 ps) | own script on top_route_7 and top_revb_3 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_7, slice_revb_5, top_revb_2 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11% (top_revb_3), tiled 1.39%, 1.89% (top_revb_2) | signoff_top_8, signoff_top_revb_2 with its IR group run again; own check on top_route_7, top_revb_2 |
+| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.10% and 2.44% with the tiled top (top_route_7); Rev B 2.09% and 2.33% on sign-off's | own checks |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,944, all on the partition SRAMs' supply bars | signoff_top_8, signoff_top_revb_2; own check on top_route_7 and top_revb_3 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 62.8%); the abstract closes 37.9% (Rev B 40.4%) | own checks on top_route_7 and its abstract, and top_revb_2 |
+| top power (workload, TT) | | 259.2 mW (Rev B 258.5 mW) | signoff_top_8, signoff_top_revb_2 with its power group run again |
 
 ### Closed
 
@@ -122,23 +127,23 @@ rest of them still read top_revb_2.
 
 ### Open
 
-- Rev A top (top_route_6, signoff_top_7), each in `signoff/pending`:
-  - Slew: 5 pins at SS and 3 at FF over 0.32 ns (worst 0.326 ns), all loads of one net, `_21107_`, an
-    `INVx8` with 63 loads, one of them the leaf split's clone of `place8829`. The split counts only a
-    buffer tree's leaves, and the slew sizing at global routing did not size this inverter. The fix on
-    the routed database is one larger driver, which needs an ECO that routes only the nets it changes;
-    the one probed was stopped (`runs/top_eco.rst`).
+- Rev A top (top_route_7, signoff_top_8), each in `signoff/pending`:
+  - Clock-pin slew at TT: 62.1 ps against 60 ps on 4 pins of one tracker leaf net, a `BUFx12` with 18
+    loads whose 65.6 um route runs 54.5 um on M2 and M3; the buffer's output reads 21.2 ps. It
+    appeared with this run's added cells (the clock tree stage is top_route_6's, which met it). The
+    fix is in the clock nets' routing (a lowest layer for clock nets, or a width rule for clock
+    leaves) and needs a new routing run, which was not made.
   - Static drop (tool row): sign-off's solver reads 2.59%, with each partition as one load. Our tiled
-    solve reads 1.57% on VDD, at a clock buffer in the channel between the tracker SRAMs, and 1.98% on
+    solve reads 1.58% on VDD, at a clock buffer in the channel between the tracker SRAMs, and 1.98% on
     VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of the assumed array.
-  - DRC (tool row): the 3,161 markers are the partitions' via pads on their SRAMs' supply bars, which
+  - DRC (tool row): the 3,109 markers are the partitions' via pads on their SRAMs' supply bars, which
     the top's DRC does not draw (`make check-m4-pads` finds all of them on such bars).
 - Rev B top (top_revb_3, signoff_top_revb_2), each in `signoff/pending`: hold -2.7 ps at SS and -1.9 ps
   at FF on update ports' input paths, one slew pin at SS (0.325 ns, an update input buffer), and the
   same IR and DRC tool rows (1.85% and 2.11%; 2,944 markers). The hold repair at global routing read
   +3.2 ps there; top_route_5 lost 8.4 ps on such paths between global routing and sign-off.
 - Flat timing on Rev B's top_revb_3 misses hold at SS by 5.4 ps on 2 endpoints in both modes (FF passes);
-  Rev A's top_route_6 passes in both modes at SS and FF.
+  Rev A's top_route_7 passes in both modes at SS and FF.
 - The Rev A slice's register skew at SS is 64.0 ps against our 60 ps margin (Rev B's 45.3 ps).
 - The IR sum is over 2% on sign-off's figures in both revisions, and with the tiled top.
 - The update lines reach the partitions' pins at up to 0.62 ns of slew (both revisions); sign-off does
@@ -196,10 +201,11 @@ installed with the flow; no kit file is copied into the repository.
 of its inputs, and of every earlier stage's, is unchanged (`flow/common/stage_sums.tcl`). Results repeat
 only at the same thread counts: the slice runs at 12, the top at 8 (`TOP_CORES`) and its detailed routing
 and finish at 14 (`TOP_ROUTE_CORES`). `make signoff` keeps these counts for both revisions. On this machine the Rev A slice reached GDS in about 15 minutes
-(slice_route_5); the top's global routing takes about 11 minutes and its detailed routing 1 hour
-35 minutes (top_route_6, 25.2 GB peak) to 1 hour 58 minutes (top_revb_3, 26.1 GB) at 14 threads, so
-`make signoff` routes the two tops one after the other and runs Rev A's sign-off beside Rev B's routing. A top's sign-off run took about
-an hour (63 minutes) at four jobs beside that routing (signoff_top_7). Both revisions are therefore expected to
+(slice_route_5); the top's global routing takes 16 to 18 minutes with the hold rounds (top_route_7,
+top_revb_4) and its detailed routing 1 hour 35 minutes (top_route_6, 25.2 GB peak) to 2 hours 2 minutes
+(top_route_7, 25.4 GB) at 14 threads, so `make signoff` routes the two tops one after the other and runs
+Rev A's sign-off beside Rev B's routing. A top's sign-off run took 63 minutes (signoff_top_7) to 78
+minutes (signoff_top_8) at four jobs beside that routing. Both revisions are therefore expected to
 take about seven hours, over the five-hour aim; no clean run of both revisions has been made yet.
 
 ## Layout of the repository
