@@ -110,3 +110,5 @@ top_revb_4_grt2,2026-12-25,a951afa with trial changes,snoop_filter,Rev B global 
 top_revb_4_grt3,2026-12-25,a951afa with trial changes,snoop_filter,Rev B global routing trial: then a hold cell on every update register: update inputs +15.35 ps but the cell took 25.5 ps from upd0_valid's setup path (+31.2 ps under the estimate); not routed,48,45420,31.2,,10.0,0,,,,top_hold.rst
 top_route_7,2026-12-25,7db2bf3,snoop_filter,GDS of Rev A (global routing +55.4 ps setup and +10.0 ps hold under the estimate with 250 split leaves and two hold rounds; detailed routing clean after the last pass; 2 h 2 min at 14 threads; 25.4 GB),48,45420,55.4,,10.0,0,0,8665.2,,top_hold.rst
 signoff_top_8,2026-12-25,7db2bf3,snoop_filter,sign-off of top_route_7 with --record (SIGNOFF FAIL on clocks only: clock-pin slew 62.1 ps at TT on 4 pins of one tracker leaf net against 60 ps; setup +19.9 ps and hold +5.8 ps met; electrical passes; ir and drc tool rows; drc 3109 M4.W.3),48,45420,19.9,0,5.8,0,3109,8665.2,,top_hold.rst
+top_revb_4,2026-12-25,7db2bf3,snoop_filter,GDS of Rev B (global routing +55.3 ps setup and +10.0 ps hold under the estimate after four hold rounds and 204 update hold cells; detailed routing clean after 8 passes; 2 h 2 min at 14 threads; 26.0 GB),48,45420,55.3,,10.0,0,0,8657.4,,top_hold.rst
+signoff_top_revb_3,2026-12-25,7db2bf3,snoop_filter,sign-off of top_revb_4 with --record (SIGNOFF FAIL only from the stale pending row of hold; setup +23.4 ps and hold +2.3 ps met; slew 1 pin at SS 0.328 ns on an update input; clocks pass; ir 1.85%/2.11% and drc 2932 M4.W.3 tool rows; 258.8 mW),48,45420,23.4,0,2.3,0,2932,8657.4,,top_hold.rst

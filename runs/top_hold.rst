@@ -154,3 +154,40 @@ M2 to M4). The clock tree stage is the same as top_route_6's, which passed this 
 changed around the net is the cells added at global routing (250 split leaves against 72, and 758
 hold buffers in all), and with them its route, which top_route_6's was not kept to compare. The fix belongs in the clock nets' routing (a lowest layer for clock nets above M3, or a width rule
 for clock leaves) and needs a new routing run; it stays open in ``signoff/pending``.
+
+Rev B routed and judged: top_revb_4 and signoff_top_revb_3
+-----------------------------------------------------------
+
+top_revb_4 (the flow of commit 7db2bf3, with the 204 hold cells) routed clean (29,278 markers after the
+first pass, 0 after the eighth; 2 hours 2 minutes at 14 threads, 26.0 GB peak).
+signoff_top_revb_3 (``signoff run --record -j 12``) read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_top_revb_2 (top_revb_3)
+     - signoff_top_revb_3 (top_revb_4)
+   * - setup at SS, func
+     - +25.2 ps
+     - +23.4 ps (``upd0_data[34]`` to ``u_update_routing.port_fill[0]``)
+   * - hold, worst corner
+     - -2.7 ps at SS, -1.9 ps at FF (update inputs)
+     - +2.3 ps at FF (``u_update_routing.fill_return[13]`` to a result-table register; +13.9 ps at SS)
+   * - pins over 0.32 ns
+     - 1 at SS (``input678/A`` 0.325 ns)
+     - 1 at SS (``input679/A`` 0.328 ns, the input buffer of ``upd2_data[17]``)
+   * - clock-pin slew at TT
+     - met
+     - met
+
+The update inputs' hold misses are gone. The one slew pin is again the far end of an update port's
+wire, from its pin on the north edge across a partition to its input buffer at the spine's edge,
+driven by the constraints' ``BUFx4`` outside the block: no cell of the block drives that wire, so the
+flow's slew sizing cannot reach it, and the buffer stands at the spine's edge since top_route_6 to
+keep its own output wire short. It stays open in ``signoff/pending``.
+
+The whole run read SIGNOFF FAIL only because ``signoff/pending`` still held the hold row of
+signoff_top_revb_2, under which nothing failed any more; that row was removed, and the slack and
+electrical groups were run again alone on the same database (slack_b, ``--only``, below). DRC read
+2,932 M4.W.3 markers and the IR drop 1.85% and 2.11%, the tool rows as before; power 258.8 mW.

@@ -11,7 +11,7 @@ the crossbars, the snoop tracker, update routing, the epoch controller and the A
 The picture is the routed top of run top_route_7: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
-(slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_2), made by
+(slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_4), made by
 `scripts/layout_picture.py`.
 
 ## Status
@@ -43,19 +43,18 @@ SIGNOFF PASS; neither top does.
   third free M7 track and the input buffers of the north and south pins at the spine's edge under
   their pins; a three-times M7 spacing rule on those wires was tried at global routing twice and taken
   out (overflow at the pins; detours round the partitions).
-- Rev B top, top_revb_3 (flow of commit 13bfd11), routed clean in 9 passes (1 hour 58 minutes,
-  26.1 GB), judged by signoff_top_revb_2 (`--record`): setup met at +25.2 ps (was -2.9 ps); one slew
-  miss at SS (`input678/A` 0.325 ns; was 99) and none at FF (was 81); hold misses by 2.7 ps at SS and
-  1.9 ps at FF on update ports' input paths (1 to 2 endpoints); the IR (1.85%, 2.11%) and DRC (2,944
-  M4.W.3, all on the partitions' SRAM supply bars by `make check-m4-pads`) tool rows as before. Its
-  whole run read SIGNOFF FAIL on `levels` as well: the Rev B slice's GDS had been written again (same
-  database) after its own sign-off, so the top counted no partition power (43 mW) and read the drop
-  without it. The slice was judged again on that GDS (signoff_slice_revb_3, SIGNOFF PASS), and the
-  levels, power and IR groups of the top then read PASS, 258.5 mW, and 1.85%/2.11% (`--only`). With
-  that, every miss of the Rev B top is in `signoff/pending`; a whole run after it was not made.
-- Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, from top_route_5
-  and top_revb_2 (neither top signed off), and the pin comparison passes on them (84 east pins moved in
-  order, 1,166 kept; `runs/rev_b.rst`); they have not been built again from top_route_6.
+- Rev B top, top_revb_4 (flow of commit 7db2bf3), routed clean in 8 passes (2 hours 2 minutes,
+  26.0 GB), judged by signoff_top_revb_3 (`--record`): setup met at +23.4 ps and hold at +2.3 ps at
+  every corner in both modes (the update inputs' hold misses of top_revb_3 are gone); the clock checks
+  pass. Open: one slew pin at SS, 0.328 ns at the input buffer of `upd2_data[17]`, at the far end of a
+  port wire that the constraints' outside driver drives across a partition, and the IR (1.85%, 2.11%)
+  and DRC (2,932 M4.W.3) tool rows. The whole run read SIGNOFF FAIL only because the hold row of
+  top_revb_3 still stood in `signoff/pending` with nothing failing under it; it was removed and the
+  slack and electrical groups run again alone (see below).
+- Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, built again by
+  `make handoff`'s steps from top_route_7 and top_revb_4 after their sign-off runs (neither top signed
+  off), and the pin comparison passes on them (84 east pins moved in order, 1,166 kept;
+  `runs/rev_b.rst`).
 - The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
   with "tool:": its IR solver loads each hardened partition at one node, and its DRC draws no pins for
   the SRAMs inside a partition. Both were tried again with signoff 1.6d on top_route_6 (signoff_top_7)
@@ -69,10 +68,9 @@ SIGNOFF PASS; neither top does.
 
 Figures come from the runs named in the table (see `runs/`): Rev A's slice from slice_route_5 and
 signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_3, Rev A's top from
-top_route_7 and signoff_top_8 (flow and judgement at commit 7db2bf3), Rev B's top from top_revb_3 and
-signoff_top_revb_2 (flow and judgement at commit 13bfd11; records at the commits after them). Our own
-checks ran on top_route_7 after signoff_top_8; on Rev B, only `make check-m4-pads` and flat timing ran on top_revb_3, and the
-rest of them still read top_revb_2.
+top_route_7 and signoff_top_8 (flow and judgement at commit 7db2bf3), Rev B's top from top_revb_4 and
+signoff_top_revb_3 (flow and judgement at commit 7db2bf3; records at the commits after it). Our own
+checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_top_revb_3.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,25 +84,25 @@ rest of them still read top_revb_2.
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_3 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_3 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_3 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -10.4 to +10.0 ps at SS, +4.7 to +14.2 ps at FF (Rev B -5.8 to +7.1 ps, +6.3 to +12.2 ps) | own check on top_route_7 (top_revb_2) |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.1 ps (SS); Rev B slice 45.3 ps, top 71.1 ps | own check on slice_route_5, top_route_7, top_revb_2 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.8%, block 18.4%) | own check on slice_route_5, top_route_7, top_revb_2 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -10.4 to +10.0 ps at SS, +4.7 to +14.2 ps at FF (Rev B -13.8 to +7.4 ps, -1.1 to +12.4 ps) | own check on top_route_7 (top_revb_4) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.1 ps (SS); Rev B slice 45.3 ps, top 98.2 ps (SS; 52.8 ps at FF); sign-off's clock checks pass | own check on slice_route_5, top_route_7, top_revb_4 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.4%, block 18.2%) | own check on slice_route_5, top_route_7, top_revb_4 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
-| top global routing | no overflow | none | top_route_7, top_revb_3 |
-| top detailed routing | no marker | none (Rev B after 9 passes) | top_route_7 (top_revb_3) |
+| top global routing | no overflow | none | top_route_7, top_revb_4 |
+| top detailed routing | no marker | none (Rev B after 8 passes) | top_route_7 (top_revb_4) |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_3, signoff_top_5 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +19.9 ps, hold +5.8 ps; Rev B setup +25.2 ps, hold -2.7 ps at SS and -1.9 ps at FF (update ports' inputs, 1 to 2 endpoints) | signoff_top_8, signoff_top_revb_2 |
-| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 at SS (0.325 ns), none at FF (top_revb_2: 99 and 81); capacitance met | signoff_top_8, signoff_top_revb_2 |
-| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 62.1 ps on 4 of 11,335 pins (top_route_6 met it); Rev B met | signoff_top_8, signoff_top_revb_2 |
-| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +18.3 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +25.2 ps, hold -5.4 ps at SS on 2 endpoints in both modes, FF passes (hold +4.3 ps) | own script on top_route_7 and top_revb_3 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_7, slice_revb_5, top_revb_2 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11% (top_revb_3), tiled 1.39%, 1.89% (top_revb_2) | signoff_top_8, signoff_top_revb_2 with its IR group run again; own check on top_route_7, top_revb_2 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +19.9 ps, hold +5.8 ps; Rev B setup +23.4 ps, hold +2.3 ps (top_revb_3: -2.7 ps on update ports' inputs) | signoff_top_8, signoff_top_revb_3 |
+| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 pin at SS (0.328 ns, an update input buffer), none at FF; capacitance met | signoff_top_8, signoff_top_revb_3 |
+| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 62.1 ps on 4 of 11,335 pins (top_route_6 met it); Rev B met | signoff_top_8, signoff_top_revb_3 |
+| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +18.3 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +23.2 ps, hold +13.9 ps at SS and +2.3 ps at FF, shift passes | own script on top_route_7 and top_revb_4 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_7, slice_revb_5, top_revb_4 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.36% (met), 1.89% | signoff_top_8, signoff_top_revb_3; own check on top_route_7, top_revb_4 |
 | sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.10% and 2.44% with the tiled top (top_route_7); Rev B 2.09% and 2.33% on sign-off's | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,944, all on the partition SRAMs' supply bars | signoff_top_8, signoff_top_revb_2; own check on top_route_7 and top_revb_3 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 62.8%); the abstract closes 37.9% (Rev B 40.4%) | own checks on top_route_7 and its abstract, and top_revb_2 |
-| top power (workload, TT) | | 259.2 mW (Rev B 258.5 mW) | signoff_top_8, signoff_top_revb_2 with its power group run again |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,932, all on the partition SRAMs' supply bars | signoff_top_8, signoff_top_revb_3; own check on top_route_7 and top_revb_4 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 63.0%); the abstract closes 37.9% (Rev B 38.7%) | own checks on top_route_7 and top_revb_4 and their abstracts |
+| top power (workload, TT) | | 259.2 mW (Rev B 258.8 mW) | signoff_top_8, signoff_top_revb_3 |
 
 ### Closed
 
@@ -138,12 +136,11 @@ rest of them still read top_revb_2.
     VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of the assumed array.
   - DRC (tool row): the 3,109 markers are the partitions' via pads on their SRAMs' supply bars, which
     the top's DRC does not draw (`make check-m4-pads` finds all of them on such bars).
-- Rev B top (top_revb_3, signoff_top_revb_2), each in `signoff/pending`: hold -2.7 ps at SS and -1.9 ps
-  at FF on update ports' input paths, one slew pin at SS (0.325 ns, an update input buffer), and the
-  same IR and DRC tool rows (1.85% and 2.11%; 2,944 markers). The hold repair at global routing read
-  +3.2 ps there; top_route_5 lost 8.4 ps on such paths between global routing and sign-off.
-- Flat timing on Rev B's top_revb_3 misses hold at SS by 5.4 ps on 2 endpoints in both modes (FF passes);
-  Rev A's top_route_7 passes in both modes at SS and FF.
+- Rev B top (top_revb_4, signoff_top_revb_3), each in `signoff/pending`: one slew pin at SS (0.328 ns at
+  the input buffer of `upd2_data[17]`, the far end of a port wire that no cell of the block drives),
+  and the IR and DRC tool rows (1.85% and 2.11%; 2,932 markers). Our own clock check reads the top's
+  register skew at SS as 98.2 ps against our 80 ps margin (top_revb_2 read 71.1 ps; top_revb_3 was not
+  read); sign-off's clock checks pass. Its cause was not read.
 - The Rev A slice's register skew at SS is 64.0 ps against our 60 ps margin (Rev B's 45.3 ps).
 - The IR sum is over 2% on sign-off's figures in both revisions, and with the tiled top.
 - The update lines reach the partitions' pins at up to 0.62 ns of slew (both revisions); sign-off does
