@@ -148,7 +148,7 @@ checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_t
   weakness read by a probe, not by a check.
 - The Rev B partition's grid differs from Rev A's by the M5 straps at the SRAM halos (review row R21);
   Rev A keeps the grid it was signed off with.
-- Release 1.0 and a clean `make signoff` of both revisions have not been run.
+- Release 1.0 and a clean `make signoff` of both revisions have not been run (about seven hours).
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
   SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
@@ -162,8 +162,8 @@ checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_t
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit 13bfd11 (14 minutes 35 seconds,
-beside the top's detailed routing).
+CI (`make test`) passed in a fresh clone with an empty HOME at commit 1bef654 (9 minutes 54 seconds,
+with no other run beside it).
 
 ### RTL freeze
 
