@@ -113,6 +113,15 @@ set ::env(CAP_MARGIN) 10
 # flow/snoop_filter/global_route_end.tcl.
 set ::env(HOLD_ROUTED_FLOOR) 8.4
 
+# CLOCK LEAF SLEW LIMIT
+# The split of clock leaves after global routing (flow/snoop_filter/global_route_end.tcl) takes
+# every leaf whose worst register clock pin reads more than this many ps at SS on the global routing
+# estimate. Against sign-off's TT slew on the same nets (limit 60 ps), on top_route_7 and top_revb_4
+# the nets over 30 ps read 0.6 to 1.24 times this estimate, and the one miss (62.1 ps at TT) read
+# 70.5 ps here, with the next 50.3 ps; 60 / 1.24 is 48 ps, less 3 ps gives 45 (11 leaves on
+# top_route_7's estimate, 19 on top_revb_4's).
+set ::env(CLOCK_LEAF_SLEW) 45
+
 # LEAF SPLITTING
 # Buffers and inverters with more than 47 loads: on sign-off's extraction the far loads of leaves
 # with more than 63 read up to 0.34 ns at FF on both tops, while no net of fewer than 48 loads read

@@ -17,6 +17,37 @@ proc ::route_placement_changes {name} {
   report_worst_slack -min
 }
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+# CLOCK LEAF SLEW
+# Global routing does not keep clock leaf nets above M3 (its clock layer range holds for the tree's
+# inner nets only), so a leaf's far loads can read much more slew than its buffer's output:
+# signoff_top_8 read 62.1 ps at TT against the 60 ps limit on one tracker leaf (18 loads, 65.6 um of
+# route, 54.5 um of it on M2 and M3). The leaf nets whose worst register clock pin reads more than
+# CLOCK_LEAF_SLEW on this estimate (at SS) are split as the data leaves are
+# (flow/snoop_filter/split_leaves.tcl), and the split routed incrementally; a second pass takes any
+# leaf still over. The timing repairs below then see the new tree.
+source [file join [file dirname [info script]] split_leaves.tcl]
+proc ::worst_clock_pin_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+utl::info FLW 74 [format "Clock leaf split: worst register clock pin slew %.1f ps before." [worst_clock_pin_slew]]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental
+  set clock_split [split_clock_leaves $::env(CLOCK_LEAF_SLEW)]
+  global_connect
+  detailed_placement
+  route_placement_changes clock_leaf_split_$pass
+  utl::info FLW 74 [format "Clock leaf split, pass %d: %d leaves split; worst register clock pin slew %.1f ps." \
+    $pass [llength $clock_split] [worst_clock_pin_slew]]
+  if {![llength $clock_split]} {
+    break
+  }
+}
+
 global_route -start_incremental
 set resized [size_for_slew 0.32 $::env(SLEW_MARGIN) 3 1.5]
 utl::info FLW 43 "Slew sizing resized [llength $resized] cells."
