@@ -35,6 +35,7 @@ proc ::worst_clock_pin_slew {} {
   return $worst
 }
 utl::info FLW 74 [format "Clock leaf split: worst register clock pin slew %.1f ps before." [worst_clock_pin_slew]]
+set setup_before_split [sta::worst_slack -max]
 for {set pass 1} {$pass <= 2} {incr pass} {
   global_route -start_incremental
   set clock_split [split_clock_leaves $::env(CLOCK_LEAF_SLEW)]
@@ -46,6 +47,22 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {![llength $clock_split]} {
     break
   }
+}
+
+# SETUP AFTER THE CLOCK LEAF SPLIT
+# A split leaf's registers are clocked a little earlier. On Rev B's first try the worst setup path
+# under the estimate fell from +55.3 to +36.5 ps (an egress path, top_revb_5_grt1 at commit dd270e8), while
+# Rev A's fell by 1.4 ps. Setup is repaired again where the split took more than 5 ps and left the
+# worst path under the repair's margin.
+set setup_after_split [sta::worst_slack -max]
+utl::info FLW 75 [format "Clock leaf split: worst setup slack %.2f ps before, %.2f ps after." \
+  $setup_before_split $setup_after_split]
+if {$setup_before_split - $setup_after_split > 5.0 && $setup_after_split < $::env(SETUP_SLACK_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  global_route -start_incremental
+  detailed_placement
+  route_placement_changes clock_leaf_split_setup
+  utl::info FLW 75 [format "Setup repair after the clock leaf split: worst setup slack %.2f ps." [sta::worst_slack -max]]
 }
 
 global_route -start_incremental
