@@ -157,12 +157,56 @@ from the specification. The sign-off sets such a mutant aside where ``[[inserted
 at 0, as ours does, but at the top that analysis did not run either. The scan shift simulation of the
 netlists covers open gates during shift.
 
+Mutants 4 and 98 in a bench of the slice alone
+----------------------------------------------
+
+The slice now has a bench of its own, ``slice_sweep_tb``, run as an ``[[extra_bench]]`` of its
+configuration, which both revisions include. It holds the snoop and update inputs idle and ``cfg_enable``
+at 1, applies the core reset, and drives ``epoch_current`` and ``epoch_advance`` as the controller's
+pipeline would. It then checks ``stat_sweep_done`` against the rule that a sweep during which an advance
+arrives runs to its end unreported and is followed by another:
+
+- exactly one report within 512 cycles of the reset (the first sweep)
+- after one advance, exactly one report, 768 to 1,024 cycles later (770 on the RTL)
+- after a second advance and a third one part-way through the sweep that the second started, no report
+  until two sweep times after the second advance, then exactly one within 24 cycles of that point, and
+  none in the following 1,024 cycles
+- three reports in the whole run
+
+The third advance comes at 50% of the running sweep in one run and at 90% in the other. Each run takes
+about 5,100 cycles and 0.02 s.
+
+We first made hand copies of the RTL with each mutant applied and ran both runs on each copy and on the
+unchanged RTL with Verilator (``--binary --timing``). The unchanged RTL passes both runs, with its report
+1,538 cycles after the second advance. Both copies fail both runs in the same way, since each reports the
+running sweep and starts no other (run ``restart_percent=50``)::
+
+    cycle 2569: epoch advance
+    cycle 2955: epoch advance
+    cycle 3339: sweep reported
+    BENCH FAIL cycle 5133: sweep reported 770 cycles after an advance that was followed by another in mid-sweep
+    BENCH FAIL cycle 5133: 0 sweeps reported within 24 cycles of cycle 4109, a full sweep after the restart
+    BENCH FAIL with 2 misses
+
+In mutants_slice_s11 the check caught both mutants with the slice bench. Its entry then listed the
+slice's RTL files again ahead of the bench, so each slice module was read twice; it now lists only the
+bench, as the example in the sign-off help does, and mutants_slice_s11b (``--only
+mutants,coverage,gatesim``) caught both again, in the run ``restart_percent=50``. The two runs pass on
+the unchanged RTL there as well.
+
 Counts
 ------
 
 The runs after the change are ``signoff run CONFIG --only bench,mutants`` with 4 jobs, on the same RTL
 and so with the same draw. Mutant 109 is now caught by the ``core_reset`` run, and every other survivor
-is the one listed above.
+is the one listed above. mutants_slice_s11 and mutants_slice_s11b are the same check on the slice's Rev A
+configuration with 2 jobs, after the slice bench was added, on the same RTL and draw. The top was not
+run again. The slice's survivors are 12, 29 and 94, and the check notes what the top's bench alone
+reaches (mutants_slice_s11b)::
+
+    PASS  mutants      2 of 2 items passed, 1295 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
 
 .. list-table::
    :header-rows: 1
@@ -185,12 +229,20 @@ is the one listed above.
      - 18 of 20
      - 29 of 30
      - 19 of 20
+   * - mutants_slice_s11b (slice bench added)
+     - pass
+     - 28 of 30
+     - 19 of 20
+     - not run
+     - not run
 
 Open
 ----
 
-- Mutants 4 and 98 stay. A bench of the slice alone, run as an ``[[extra_bench]]`` of its configuration,
-  could send an advance in mid-sweep and check ``stat_sweep_done``, but an extra bench does not count at
-  a release, so we left the configuration as it is.
+- Mutants 4 and 98 are caught only by the slice bench. An ``[[extra_bench]]`` counts for the mutant
+  check but not at a release, where the slice stands at 27 of 30 and 18 of 20 by the top's bench alone.
+  That is still above the bars of 26 of 30 and 14 of 20.
+- Coverage (99.2% of lines, 99.1% of branches by the top's bench alone) and the gate-level runs passed
+  in mutants_slice_s11b. The Rev B configuration, which includes the same entry, was not run again.
 - The readings of 4, 12, 13, 29, 94, 98 and 107 rest on the steps above and on the signatures of the
   twelve runs. No formal proof was made.

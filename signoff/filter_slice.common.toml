@@ -38,3 +38,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["req_line[0]", "req_line[1]", "upd_line[0]", "upd_line[1]", "upd_line[34]", "upd_line[35]", "upd_line[68]", "upd_line[69]", "upd_line[102]", "upd_line[103]", "upd_line[136]", "upd_line[137]", "upd_line[170]", "upd_line[171]", "upd_line[204]", "upd_line[205]", "upd_line[238]", "upd_line[239]"]
 reason = "line-address bits 1:0 only choose the slice, which the top has done before the request arrives"
+
+# The top's epoch controller never advances the epoch while a sweep runs, so the slice's own
+# handling of such an advance is tested by a bench of the slice alone.
+[[extra_bench]]
+top = "slice_sweep_tb"
+files = ["tb/slice_sweep_tb.sv"]
+plusargs = ["+restart_percent=50", "+restart_percent=90"]
