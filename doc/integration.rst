@@ -147,7 +147,7 @@ faces rows:
      - 1.89%
      - estimate of our own (``make check-ir-spread REVISION=b``)
 
-The later tops read the same: top_route_7 (signoff_top_8) 2.59% and 2.35% by sign-off, 1.58% and
+The later tops read the same: top_route_7 and top_route_8 (signoff_top_8, signoff_top_9) 2.59% and 2.35% by sign-off, 1.58% and
 1.98% tiled; top_revb_4 (signoff_top_revb_3) 1.85% and 2.11% by sign-off, 1.36% and 1.89% tiled. Rev B's
 top misses its 1.4% on VSS by our estimate and on both rails by sign-off's. Every figure in
 these tables rests on the typical-only SRAM views and on the assumed bumps, and is an estimate in that

@@ -112,3 +112,12 @@ top_route_7,2026-12-25,7db2bf3,snoop_filter,GDS of Rev A (global routing +55.4 p
 signoff_top_8,2026-12-25,7db2bf3,snoop_filter,sign-off of top_route_7 with --record (SIGNOFF FAIL on clocks only: clock-pin slew 62.1 ps at TT on 4 pins of one tracker leaf net against 60 ps; setup +19.9 ps and hold +5.8 ps met; electrical passes; ir and drc tool rows; drc 3109 M4.W.3),48,45420,19.9,0,5.8,0,3109,8665.2,,top_hold.rst
 top_revb_4,2026-12-25,7db2bf3,snoop_filter,GDS of Rev B (global routing +55.3 ps setup and +10.0 ps hold under the estimate after four hold rounds and 204 update hold cells; detailed routing clean after 8 passes; 2 h 2 min at 14 threads; 26.0 GB),48,45420,55.3,,10.0,0,0,8657.4,,top_hold.rst
 signoff_top_revb_3,2026-12-25,7db2bf3,snoop_filter,sign-off of top_revb_4 with --record (SIGNOFF FAIL only from the stale pending row of hold; setup +23.4 ps and hold +2.3 ps met; slew 1 pin at SS 0.328 ns on an update input; clocks pass; ir 1.85%/2.11% and drc 2932 M4.W.3 tool rows; 258.8 mW),48,45420,23.4,0,2.3,0,2932,8657.4,,top_hold.rst
+retry_tool_a,2026-12-25,4765eb1,snoop_filter,"sign-off's ir and drc groups alone on top_route_7 (signoff 1.6d, --only ir,drc): the tool rows read as before (2.59%/2.35%, 3109 M4.W.3)",48,45420,,,,,3109,8665.2,,top_clock_leaf.rst
+probe_clkleaf,2026-12-25,4765eb1,snoop_filter,"register clock pin slew at SS on the global routing estimate of top_route_7 and top_revb_4 against sign-off's at TT: the miss (62.1 ps) read 70.5 ps, the next leaf 50.3 ps; sign-off over estimate 0.71 median, at most 1.24",48,45420,,,,,,,,top_clock_leaf.rst
+top_revb_5_grt1,2026-12-25,dd270e8,snoop_filter,"Rev B global routing with the clock leaf split (17 leaves, worst clock pin 54.2 -> 44.7 ps): setup fell from +55.3 to +36.5 ps on an egress path; not routed",48,45420,36.5,,10.0,0,,,,top_clock_leaf.rst
+top_route_8,2026-12-25,dd270e8,snoop_filter,"GDS of Rev A with the clock leaf split (13 leaves, worst clock pin 68.0 -> 44.9 ps under the estimate); global routing +54.0 ps setup and +10.0 ps hold; detailed routing clean; 1 h 40 min at 14 threads; 25.5 GB",48,45420,54.0,,10.0,0,0,,,top_clock_leaf.rst
+top_revb_5,2026-12-25,d3779f5,snoop_filter,"Rev B global routing with the clock leaf split (17 leaves) and the setup repair after it (+36.5 -> +55.25 ps); hold +10.0 ps after four rounds and 204 hold cells",48,45420,55.25,,10.0,0,,,,top_clock_leaf.rst
+mutants_slice_s11,2026-12-25,d3779f5 with the slice bench,filter_slice,"bench and mutants with the slice bench as an extra bench (its files listing the slice's RTL again): mutants 4 and 98 caught (28 of 30; 19 of 20)",48,25030,,,,,,,,mutants.rst
+mutants_slice_s11b,2026-12-25,d3779f5 with the slice bench,filter_slice,"mutants, coverage and gate-level runs with the slice bench listing its own file only: mutants 4 and 98 caught (28 of 30; 19 of 20), coverage and gatesim pass",48,25030,,,,,,,,mutants.rst
+signoff_top_9,2026-12-25,f446310,snoop_filter,"sign-off of top_route_8 with --record (SIGNOFF FAIL only from the stale pending row of clocks; clock-pin slew 41.8 ps at TT; setup +24.2 ps and hold +6.1 ps met; electrical passes; ir 2.59%/2.35% and drc 3109 M4.W.3 tool rows; 259.2 mW)",48,45420,24.2,0,6.1,0,3109,8671.4,,top_clock_leaf.rst
+clocks_a9,2026-12-25,f446310,snoop_filter,"sign-off's clocks group alone on top_route_8 after the stale clocks row was removed: 16 of 16 items pass",48,45420,,,,,,,,top_clock_leaf.rst

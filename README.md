@@ -6,9 +6,9 @@ clean-miss for the line and have not filled it since. It is built in ASAP7 for 1
 0.63 V, 100 C) as four hardened copies of the slice partition `filter_slice` under a top level that holds
 the crossbars, the snoop tracker, update routing, the epoch controller and the APB registers.
 
-![snoop_filter, routed (top_route_7)](doc/pictures/snoop_filter_small.png)
+![snoop_filter, routed (top_route_8)](doc/pictures/snoop_filter_small.png)
 
-The picture is the routed top of run top_route_7: the four partitions, the spine with the tracker's
+The picture is the routed top of run top_route_8: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
 (slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_4), made by
@@ -21,14 +21,22 @@ SIGNOFF PASS; neither top does.
 
 - Partitions: SIGNOFF PASS for Rev A (signoff_slice_8 on slice_route_5) and Rev B (signoff_slice_revb_3
   on slice_revb_5).
-- Rev A top, top_route_7 (flow of commit 7db2bf3), routed clean (2 hours 2 minutes, 25.4 GB), judged by
-  signoff_top_8 (at commit 7db2bf3, `--record`): setup is met at +19.9 ps and hold at +5.8 ps at every
-  corner in both modes, and no pin is over the slew limit; 26 checks pass. Its verdict is SIGNOFF FAIL
-  on one check: the clock pins' slew at TT is 62.1 ps against 60 ps on 4 of 11,335 pins, all loads of
-  one leaf net of the tracker whose route runs mostly on M2 and M3 (`runs/top_hold.rst`); top_route_6
-  had met it. That miss now has a row in `signoff/pending`, and the IR (2.59%, 2.35%) and DRC (3,109
-  M4.W.3 markers) tool rows stay open.
-- What changed for top_route_7 (`runs/top_hold.rst`): the leaf split now takes every buffer or
+- Rev A top, top_route_8 (flow of commit dd270e8), routed clean (1 hour 40 minutes, 25.5 GB), judged
+  by signoff_top_9 (at commit f446310, `--record`): setup is met at +24.2 ps and hold at +6.1 ps at
+  every corner in both modes, no pin is over the slew limit, and the clock pins' slew at TT is 41.8 ps
+  against 60 ps. Every check passes but the IR (2.59%, 2.35%) and DRC (3,109 M4.W.3 markers) tool rows.
+  The run's verdict read SIGNOFF FAIL only because the clocks row of signoff_top_8 still stood in
+  `signoff/pending` with nothing failing under it; the row was removed, and the clocks group run again
+  alone (clocks_a9, `--only clocks`) passes all 16 items.
+- What changed for top_route_8 (`runs/top_clock_leaf.rst`): global routing keeps the clock layer range
+  (M4 to M7) for the tree's inner nets only, so leaf nets run on M2 and M3, and top_route_7's miss was
+  one tracker leaf with 54.5 of its 65.6 um there. After global routing, every clock leaf whose worst
+  register clock pin reads over 45 ps at SS on the routed estimate now gets a clone of its buffer
+  that takes half its loads (13 leaves on Rev A, 17 on Rev B). The estimate had read that leaf at
+  70.5 ps, 20 ps above any other, and sign-off's TT figure was at most 1.24 times the estimate on the
+  slower leaves. Where the split costs more than 5 ps of setup, setup is repaired again (Rev B: +36.5
+  back to +55.3 ps under the estimate; Rev A lost 1.4 ps).
+- Before that, for top_route_7 (`runs/top_hold.rst`): the leaf split now takes every buffer or
   inverter with more than 47 loads, in two passes (250 drivers), which split the inverter whose 63
   loads held all of top_route_6's slew misses. The hold rounds at global routing now aim at 8.4 ps on
   the update ports' input paths, the largest loss measured from that estimate to sign-off, with the
@@ -52,7 +60,7 @@ SIGNOFF PASS; neither top does.
   top_revb_3 still stood in `signoff/pending` with nothing failing under it; it was removed and the
   slack and electrical groups run again alone (see below).
 - Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, built again by
-  `make handoff`'s steps from top_route_7 and top_revb_4 after their sign-off runs (neither top signed
+  `make handoff`'s steps from top_route_8 and top_revb_4 after their sign-off runs (neither top signed
   off), and the pin comparison passes on them (84 east pins moved in order, 1,166 kept;
   `runs/rev_b.rst`).
 - The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
@@ -68,9 +76,9 @@ SIGNOFF PASS; neither top does.
 
 Figures come from the runs named in the table (see `runs/`): Rev A's slice from slice_route_5 and
 signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_3, Rev A's top from
-top_route_7 and signoff_top_8 (flow and judgement at commit 7db2bf3), Rev B's top from top_revb_4 and
+top_route_8 and signoff_top_9 (flow of commit dd270e8, judgement at commit f446310), Rev B's top from top_revb_4 and
 signoff_top_revb_3 (flow and judgement at commit 7db2bf3; records at the commits after it). Our own
-checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_top_revb_3.
+checks ran on top_route_8 after signoff_top_9, and on top_revb_4 after signoff_top_revb_3.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -84,25 +92,25 @@ checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_t
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_3 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_3 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_3 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -10.4 to +10.0 ps at SS, +4.7 to +14.2 ps at FF (Rev B -13.8 to +7.4 ps, -1.1 to +12.4 ps) | own check on top_route_7 (top_revb_4) |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.1 ps (SS); Rev B slice 45.3 ps, top 98.2 ps (SS; 52.8 ps at FF); sign-off's clock checks pass | own check on slice_route_5, top_route_7, top_revb_4 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.4%, block 18.2%) | own check on slice_route_5, top_route_7, top_revb_4 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -9.0 to +10.0 ps at SS, +5.4 to +14.2 ps at FF (Rev B -13.8 to +7.4 ps, -1.1 to +12.4 ps) | own check on top_route_8 (top_revb_4) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.6 ps (SS); Rev B slice 45.3 ps, top 98.2 ps (SS; 52.8 ps at FF); sign-off's clock checks pass | own check on slice_route_5, top_route_8, top_revb_4 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.4%, block 18.2%) | own check on slice_route_5, top_route_8, top_revb_4 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
-| top global routing | no overflow | none | top_route_7, top_revb_4 |
-| top detailed routing | no marker | none (Rev B after 8 passes) | top_route_7 (top_revb_4) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 27 of 30 and 18 of 20 (Rev B the same); top 29 of 30 and 19 of 20 | signoff_slice_8, signoff_slice_revb_3, signoff_top_5 |
+| top global routing | no overflow | none | top_route_8, top_revb_4 |
+| top detailed routing | no marker | none (Rev B after 8 passes) | top_route_8 (top_revb_4) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 with the slice's own bench (27 and 18 by the top's bench alone, which is what counts at a release); top 29 of 30 and 19 of 20 | mutants_slice_s11b, signoff_slice_8, signoff_top_9 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +19.9 ps, hold +5.8 ps; Rev B setup +23.4 ps, hold +2.3 ps (top_revb_3: -2.7 ps on update ports' inputs) | signoff_top_8, signoff_top_revb_3 |
-| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 pin at SS (0.328 ns, an update input buffer), none at FF; capacitance met | signoff_top_8, signoff_top_revb_3 |
-| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 62.1 ps on 4 of 11,335 pins (top_route_6 met it); Rev B met | signoff_top_8, signoff_top_revb_3 |
-| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +18.3 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +23.2 ps, hold +13.9 ps at SS and +2.3 ps at FF, shift passes | own script on top_route_7 and top_revb_4 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_7, slice_revb_5, top_revb_4 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.36% (met), 1.89% | signoff_top_8, signoff_top_revb_3; own check on top_route_7, top_revb_4 |
-| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.10% and 2.44% with the tiled top (top_route_7); Rev B 2.09% and 2.33% on sign-off's | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,932, all on the partition SRAMs' supply bars | signoff_top_8, signoff_top_revb_3; own check on top_route_7 and top_revb_4 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 63.0%); the abstract closes 37.9% (Rev B 38.7%) | own checks on top_route_7 and top_revb_4 and their abstracts |
-| top power (workload, TT) | | 259.2 mW (Rev B 258.8 mW) | signoff_top_8, signoff_top_revb_3 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +24.2 ps, hold +6.1 ps; Rev B setup +23.4 ps, hold +2.3 ps (top_revb_3: -2.7 ps on update ports' inputs) | signoff_top_9, signoff_top_revb_3 |
+| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 pin at SS (0.328 ns, an update input buffer), none at FF; capacitance met | signoff_top_9, signoff_top_revb_3 |
+| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 41.8 ps (top_route_7: 62.1 ps on 4 of 11,335 pins); Rev B met (48.8 ps) | signoff_top_9, signoff_top_revb_3 |
+| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +22.7 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +23.2 ps, hold +13.9 ps at SS and +2.3 ps at FF, shift passes | own script on top_route_8 and top_revb_4 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_8, slice_revb_5, top_revb_4 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.36% (met), 1.89% | signoff_top_9, signoff_top_revb_3; own check on top_route_8, top_revb_4 |
+| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.10% and 2.44% with the tiled top (top_route_8); Rev B 2.09% and 2.33% on sign-off's | own checks |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,932, all on the partition SRAMs' supply bars | signoff_top_9, signoff_top_revb_3; own check on top_route_8 and top_revb_4 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 63.0%); the abstract closes 38.0% (Rev B 38.7%) | own checks on top_route_8 and top_revb_4 and their abstracts |
+| top power (workload, TT) | | 259.2 mW (Rev B 258.8 mW) | signoff_top_9, signoff_top_revb_3 |
 
 ### Closed
 
@@ -125,17 +133,14 @@ checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_t
 
 ### Open
 
-- Rev A top (top_route_7, signoff_top_8), each in `signoff/pending`:
-  - Clock-pin slew at TT: 62.1 ps against 60 ps on 4 pins of one tracker leaf net, a `BUFx12` with 18
-    loads whose 65.6 um route runs 54.5 um on M2 and M3; the buffer's output reads 21.2 ps. It
-    appeared with this run's added cells (the clock tree stage is top_route_6's, which met it). The
-    fix is in the clock nets' routing (a lowest layer for clock nets, or a width rule for clock
-    leaves) and needs a new routing run, which was not made.
+- Rev A top (top_route_8, signoff_top_9): only the two tool rows in `signoff/pending` fail.
   - Static drop (tool row): sign-off's solver reads 2.59%, with each partition as one load. Our tiled
     solve reads 1.58% on VDD, at a clock buffer in the channel between the tracker SRAMs, and 1.98% on
     VSS at the north-east corner, 40 to 60 um from the nearest VSS bump of the assumed array.
   - DRC (tool row): the 3,109 markers are the partitions' via pads on their SRAMs' supply bars, which
     the top's DRC does not draw (`make check-m4-pads` finds all of them on such bars).
+  - Both were tried again with signoff 1.6d on top_route_7 (retry_tool_a) and top_route_8, and read as
+    before.
 - Rev B top (top_revb_4, signoff_top_revb_3), each in `signoff/pending`: one slew pin at SS (0.328 ns at
   the input buffer of `upd2_data[17]`, the far end of a port wire that no cell of the block drives),
   and the IR and DRC tool rows (1.85% and 2.11%; 2,932 markers). Our own clock check reads the top's
@@ -148,12 +153,14 @@ checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_t
   weakness read by a probe, not by a check.
 - The Rev B partition's grid differs from Rev A's by the M5 straps at the SRAM halos (review row R21);
   Rev A keeps the grid it was signed off with.
-- Release 1.0 and a clean `make signoff` of both revisions have not been run (about seven hours).
+- Release 1.0 and a clean `make signoff` of both revisions have not been run (about six and a half hours; see Use).
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
   SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
-- Seven mutants survive, each read in `runs/mutants.rst`; two (4 and 98) could be caught only by a
-  bench of the slice alone, which was not added.
+- Five mutants survive, each read in `runs/mutants.rst` (slice 12, 29 and 94; top 13 and 107). Slice
+  mutants 4 and 98 are caught by a bench of the slice alone (`tb/slice_sweep_tb.sv`), which sign-off
+  runs as an extra bench and does not count at a release; the slice's whole sign-off run was not
+  repeated with it.
 - The five launch credits per slice can no longer run out since the slice accepts a request every
   cycle (review row R14); they stay, since the RTL is frozen.
 - The slice table's comment on the wait rule does not name the cycle between a read and its write, in
@@ -162,8 +169,8 @@ checks ran on top_route_7 after signoff_top_8, and on top_revb_4 after signoff_t
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit 1bef654 (9 minutes 54 seconds,
-with no other run beside it).
+CI (`make test`) passed in a fresh clone with an empty HOME at commit f446310 (12 minutes 20 seconds,
+beside a top's detailed routing).
 
 ### RTL freeze
 
@@ -197,13 +204,19 @@ installed with the flow; no kit file is copied into the repository.
 `build/` may be a link to a cache folder. Each stage of either level keeps its results while the content
 of its inputs, and of every earlier stage's, is unchanged (`flow/common/stage_sums.tcl`). Results repeat
 only at the same thread counts: the slice runs at 12, the top at 8 (`TOP_CORES`) and its detailed routing
-and finish at 14 (`TOP_ROUTE_CORES`). `make signoff` keeps these counts for both revisions. On this machine the Rev A slice reached GDS in about 15 minutes
-(slice_route_5); the top's global routing takes 16 to 18 minutes with the hold rounds (top_route_7,
-top_revb_4) and its detailed routing 1 hour 35 minutes (top_route_6, 25.2 GB peak) to 2 hours 2 minutes
-(top_route_7, 25.4 GB) at 14 threads, so `make signoff` routes the two tops one after the other and runs
-Rev A's sign-off beside Rev B's routing. A top's sign-off run took 63 minutes (signoff_top_7) to 78
-minutes (signoff_top_8) at four jobs beside that routing. Both revisions are therefore expected to
-take about seven hours, over the five-hour aim; no clean run of both revisions has been made yet.
+and finish at 14 (`TOP_ROUTE_CORES`). `make signoff` keeps these counts for both revisions.
+
+The stage logs kept in the build give the time of each part of `make signoff` on this machine. The
+Rev A slice's stages add up to about 43 minutes, 34 of them in detailed routing (slice_route_5). The
+top needs about 5 minutes to placement, 13 for the clock tree and 13 to 24 for global routing with
+the hold rounds (top_route_8, top_revb_5), then 1 hour 40 minutes (top_route_8, 25.5 GB peak) to
+2 hours 2 minutes (top_route_7, 25.4 GB) of detailed routing at 14 threads. Two detailed routings of
+25 GB do not fit beside each other in 48 GB, so the tops route one after the other, and Rev A's
+sign-off (63 to 78 minutes at four jobs) runs beside Rev B's routing. The path through the slice, the
+Rev A top, both detailed routings and Rev B's sign-off is therefore about six and a half hours, over
+the five-hour aim, and no clean run of both revisions has been made. Most of a top's routing time is
+in the first two passes (29,175 markers after the first on top_route_8); what makes them slow was not
+read.
 
 ## Layout of the repository
 
