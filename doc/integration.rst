@@ -148,7 +148,7 @@ faces rows:
      - estimate of our own (``make check-ir-spread REVISION=b``)
 
 The later tops read the same: top_route_7 and top_route_8 (signoff_top_8, signoff_top_9) 2.59% and 2.35% by sign-off, 1.58% and
-1.98% tiled; top_revb_4 (signoff_top_revb_3) 1.85% and 2.11% by sign-off, 1.36% and 1.89% tiled. Rev B's
+1.98% tiled; top_revb_4 and top_revb_5 (signoff_top_revb_3, signoff_top_revb_4) 1.85% and 2.11% by sign-off, 1.36% and 1.89% tiled. Rev B's
 top misses its 1.4% on VSS by our estimate and on both rails by sign-off's. Every figure in
 these tables rests on the typical-only SRAM views and on the assumed bumps, and is an estimate in that
 sense.
@@ -207,10 +207,10 @@ keep their position and layer, and the east pins move to the new east edge in th
 reservation covers the new outline. RTL, netlist, constraints and targets are the same as in Rev A.
 
 What was run on Rev B: the partition's flow to GDS and its sign-off (SIGNOFF PASS, signoff_slice_revb_3);
-the top's flow to GDS (top_revb_4, the flow of commit 7db2bf3) and its sign-off (signoff_top_revb_3:
-setup +23.4 ps and hold +2.3 ps met, one slew pin at 0.328 ns at SS on the input buffer of an update
-port, and the two sign-off limits on IR and DRC that also stand for Rev A); our checks of scan shift,
-four-state reset, SLVT share, channels, M7 reservation in the layout and the delivered abstract, flat
-timing at SS and FF in both modes, the partitions' clock balance, and the pin comparison (all pass);
-the top's register skew (98.2 ps at SS against our 80 ps) and the IR sum (2.09% and 2.33%), which
-miss. The hand-off views of Rev B were written from top_revb_4, which is not signed off.
+the top's flow to GDS (top_revb_5, the flow of commit d3779f5) and its sign-off (signoff_top_revb_4,
+SIGNOFF OPEN: setup +23.2 ps and hold +4.7 ps met, one slew pin at 0.328 ns at SS on the driver of an
+update line into a partition, and the two sign-off limits on IR and DRC that also stand for Rev A); our
+checks of scan shift, four-state reset, SLVT share, channels, M7 reservation in the layout and the
+delivered abstract, flat timing at SS and FF in both modes, the partitions' clock balance, and the pin
+comparison (all pass); the top's register skew (98.4 ps at SS against our 80 ps) and the IR sum (2.09%
+and 2.33%), which miss. The hand-off views of Rev B were written from top_revb_5, which is not signed off.

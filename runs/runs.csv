@@ -116,8 +116,9 @@ retry_tool_a,2026-12-25,4765eb1,snoop_filter,"sign-off's ir and drc groups alone
 probe_clkleaf,2026-12-25,4765eb1,snoop_filter,"register clock pin slew at SS on the global routing estimate of top_route_7 and top_revb_4 against sign-off's at TT: the miss (62.1 ps) read 70.5 ps, the next leaf 50.3 ps; sign-off over estimate 0.71 median, at most 1.24",48,45420,,,,,,,,top_clock_leaf.rst
 top_revb_5_grt1,2026-12-25,dd270e8,snoop_filter,"Rev B global routing with the clock leaf split (17 leaves, worst clock pin 54.2 -> 44.7 ps): setup fell from +55.3 to +36.5 ps on an egress path; not routed",48,45420,36.5,,10.0,0,,,,top_clock_leaf.rst
 top_route_8,2026-12-25,dd270e8,snoop_filter,"GDS of Rev A with the clock leaf split (13 leaves, worst clock pin 68.0 -> 44.9 ps under the estimate); global routing +54.0 ps setup and +10.0 ps hold; detailed routing clean; 1 h 40 min at 14 threads; 25.5 GB",48,45420,54.0,,10.0,0,0,,,top_clock_leaf.rst
-top_revb_5,2026-12-25,d3779f5,snoop_filter,"Rev B global routing with the clock leaf split (17 leaves) and the setup repair after it (+36.5 -> +55.25 ps); hold +10.0 ps after four rounds and 204 hold cells",48,45420,55.25,,10.0,0,,,,top_clock_leaf.rst
+top_revb_5,2026-12-25,d3779f5,snoop_filter,"GDS of Rev B with the clock leaf split (17 leaves) and the setup repair after it (+36.5 -> +55.25 ps under the estimate); hold +10.0 ps after four rounds and 204 hold cells; detailed routing clean; 1 h 55 min at 14 threads; 25.6 GB",48,45420,55.25,,10.0,0,0,8664.6,,top_clock_leaf.rst
 mutants_slice_s11,2026-12-25,d3779f5 with the slice bench,filter_slice,"bench and mutants with the slice bench as an extra bench (its files listing the slice's RTL again): mutants 4 and 98 caught (28 of 30; 19 of 20)",48,25030,,,,,,,,mutants.rst
 mutants_slice_s11b,2026-12-25,d3779f5 with the slice bench,filter_slice,"mutants, coverage and gate-level runs with the slice bench listing its own file only: mutants 4 and 98 caught (28 of 30; 19 of 20), coverage and gatesim pass",48,25030,,,,,,,,mutants.rst
 signoff_top_9,2026-12-25,f446310,snoop_filter,"sign-off of top_route_8 with --record (SIGNOFF FAIL only from the stale pending row of clocks; clock-pin slew 41.8 ps at TT; setup +24.2 ps and hold +6.1 ps met; electrical passes; ir 2.59%/2.35% and drc 3109 M4.W.3 tool rows; 259.2 mW)",48,45420,24.2,0,6.1,0,3109,8671.4,,top_clock_leaf.rst
 clocks_a9,2026-12-25,f446310,snoop_filter,"sign-off's clocks group alone on top_route_8 after the stale clocks row was removed: 16 of 16 items pass",48,45420,,,,,,,,top_clock_leaf.rst
+signoff_top_revb_4,2026-12-25,523fcbf,snoop_filter,"sign-off of top_revb_5 with --record (SIGNOFF OPEN: setup +23.2 ps and hold +4.7 ps met; clock-pin slew 42.0 ps; slew 1 pin at SS 0.328 ns on the driver of slice_upd_line[27]; ir 1.85%/2.11% and drc 2932 M4.W.3 tool rows; 258.8 mW)",48,45420,23.2,0,4.7,0,2932,8664.6,,top_clock_leaf.rst

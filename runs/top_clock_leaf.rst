@@ -146,3 +146,56 @@ FF in both modes (func setup +22.7 ps, hold +21.0 ps at SS and +3.0 ps at FF), s
 every chain, the top's core_clk register skew is 60.6 ps at SS and 35.6 ps at FF (margin 80 ps), and
 the partitions' registers stand -9.0 to +10.0 ps from the top's at SS and +5.4 to +14.2 ps at FF. The
 slice's own skew (64.0 ps at SS against our 60 ps margin, slice_route_5) is unchanged.
+
+Rev B routed and judged: top_revb_5 and signoff_top_revb_4
+-----------------------------------------------------------
+
+top_revb_5 routed clean (29,049 markers after the first pass, 0 after the last; 1 hour 55 minutes at
+14 threads beside Rev A's sign-off, 25.6 GB peak). signoff_top_revb_4 (``signoff run --record -j 8``)
+read SIGNOFF OPEN, the first whole run of a top in which every failing check is a pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_top_revb_3 (top_revb_4)
+     - signoff_top_revb_4 (top_revb_5)
+   * - clock-pin slew at TT
+     - 48.8 ps
+     - 42.0 ps
+   * - setup at SS, func
+     - +23.4 ps
+     - +23.2 ps (``upd0_data[34]`` to ``u_update_routing.port_fill[0]``)
+   * - hold, worst corner
+     - +2.3 ps (FF)
+     - +4.7 ps (FF; +11.9 ps at SS)
+   * - pins over 0.32 ns
+     - 1 at SS (``input679/A`` 0.328 ns)
+     - 1 at SS (``_75554_/Y`` 0.328 ns)
+   * - IR drop VDD / VSS (tool row)
+     - 1.85 / 2.11%
+     - 1.85 / 2.11%
+   * - DRC (tool row)
+     - 2,932 M4.W.3
+     - 2,932 M4.W.3
+
+The port-wire pin of top_revb_4 is met. On sign-off's SS extraction of top_revb_4 that wire
+(``upd2_data[17]``, 157 um straight on M7 from the north pin to its input buffer) held 51.6 fF, of
+which 6.9 fF to ground and 21.3 and 19.1 fF of coupling to ``upd2_data[3]`` and ``upd2_data[7]`` on the
+tracks beside it; the next port wire held 46.2 fF. The new slew pin is the output of ``_75554_``, an
+``INVx3`` (RVT) at the spine's north edge under ``u_slice2`` that drives
+``u_update_routing.slice_upd_line[27]`` (five pins) into the partition. The flow's slew sizing had left
+every driver under its 0.256 ns target on the global routing estimate before the hold rounds. A swap
+to the same cell in a faster threshold flavour keeps its footprint and pins, so the routed database
+would need no new routing, only a new GDS and a sign-off run; that stage was not written.
+
+Our own checks on top_revb_5: flat timing passes at SS and FF in both modes (func setup +25.7 ps, hold
++11.9 ps at SS and +4.7 ps at FF), scan shift passes on every chain, SLVT 5.39% at the top and 18.20%
+for the block, channels 8.016 um, 62.5% of the M7 tracks free in the layout and 39.1% closed in the
+abstract, and the partitions' registers stand -13.8 to +7.3 ps from the top's at SS and -1.0 to
++12.1 ps at FF. The top's core_clk register skew at SS is 98.4 ps against our 80 ps margin (53.0 ps at
+FF); its cause was read on top_revb_4, whose clock tree is the same. The 24 registers over 470 ps are
+those of three gated result-table entries (``g_port[0].g_entry[16]``, ``[20]`` and ``[23]``), whose
+clock gates the tree builder hung behind three of its own delay buffers (``delaybuf_7``, ``delaybuf_6``
+and ``delaybuf_5`` of ``core_clk``, about 90 ps); an entry of the same branch at 395 ps hangs on a leaf
+buffer directly. The fix lies in the clock tree stage and was not run.

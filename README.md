@@ -11,13 +11,14 @@ the crossbars, the snoop tracker, update routing, the epoch controller and the A
 The picture is the routed top of run top_route_8: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
-(slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_4), made by
+(slice_route_5), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_5), made by
 `scripts/layout_picture.py`.
 
 ## Status
 
 Both revisions are built to GDS at both levels. The block is not signed off: both partitions give
-SIGNOFF PASS; neither top does.
+SIGNOFF PASS; neither top does. At both tops every failing check is listed in `signoff/pending`, and
+two of them at each are limits of the sign-off command (rows whose reason starts with "tool:").
 
 - Partitions: SIGNOFF PASS for Rev A (signoff_slice_8 on slice_route_5) and Rev B (signoff_slice_revb_3
   on slice_revb_5).
@@ -51,22 +52,25 @@ SIGNOFF PASS; neither top does.
   third free M7 track and the input buffers of the north and south pins at the spine's edge under
   their pins; a three-times M7 spacing rule on those wires was tried at global routing twice and taken
   out (overflow at the pins; detours round the partitions).
-- Rev B top, top_revb_4 (flow of commit 7db2bf3), routed clean in 8 passes (2 hours 2 minutes,
-  26.0 GB), judged by signoff_top_revb_3 (`--record`): setup met at +23.4 ps and hold at +2.3 ps at
-  every corner in both modes (the update inputs' hold misses of top_revb_3 are gone); the clock checks
-  pass. Open: one slew pin at SS, 0.328 ns at the input buffer of `upd2_data[17]`, at the far end of a
-  port wire that the constraints' outside driver drives across a partition, and the IR (1.85%, 2.11%)
-  and DRC (2,932 M4.W.3) tool rows. The whole run read SIGNOFF FAIL only because the hold row of
-  top_revb_3 still stood in `signoff/pending` with nothing failing under it; it was removed and the
-  slack and electrical groups run again alone (see below).
+- Rev B top, top_revb_5 (flow of commit d3779f5), routed clean (1 hour 55 minutes, 25.6 GB), judged
+  by signoff_top_revb_4 (at commit 523fcbf, `--record`): SIGNOFF OPEN, with 26 checks passing. Setup
+  is met at +23.2 ps and hold at +4.7 ps at every corner in both modes, and the clock pins' slew at TT
+  is 42.0 ps. Open, each in `signoff/pending`: the IR (1.85%, 2.11%) and DRC (2,932 M4.W.3) tool rows,
+  and one slew pin at SS, 0.328 ns at the output of an `INVx3` (RVT) at the spine's north edge that
+  drives the update line `u_update_routing.slice_upd_line[27]` into a partition. The port-wire pin of
+  top_revb_4 (0.328 ns at the input buffer of `upd2_data[17]`, 44.7 of its 51.6 fF coupling to two
+  neighbours on adjacent M7 tracks) is met on top_revb_5. A same-footprint swap to a faster threshold
+  flavour on the routed database would fix such a driver without new routing, but needs a new GDS and
+  sign-off run and was not made.
 - Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, built again by
-  `make handoff`'s steps from top_route_8 and top_revb_4 after their sign-off runs (neither top signed
+  `make handoff`'s steps from top_route_8 and top_revb_5 after their sign-off runs (neither top signed
   off), and the pin comparison passes on them (84 east pins moved in order, 1,166 kept;
   `runs/rev_b.rst`).
 - The pending rows of the drop and DRC name limits of the sign-off command, with reasons that start
   with "tool:": its IR solver loads each hardened partition at one node, and its DRC draws no pins for
-  the SRAMs inside a partition. Both were tried again with signoff 1.6d on top_route_6 (signoff_top_7)
-  and read as before. Our own checks stand in for both: `make check-m4-pads` and the tiled IR solve
+  the SRAMs inside a partition. Both were tried again with signoff 1.6d on top_route_6 (signoff_top_7),
+  top_route_7 (retry_tool_a), top_route_8 (signoff_top_9) and top_revb_5 (signoff_top_revb_4), and read
+  as before. Our own checks stand in for both: `make check-m4-pads` and the tiled IR solve
   (`make check-ir-spread`), which still misses.
 - The top's ECO (`make top-eco`) repairs on the routed top and routes it again whole; it was not run on
   either top and is not part of `make signoff` (`runs/top_eco.rst`). An ECO that routes only its
@@ -76,9 +80,9 @@ SIGNOFF PASS; neither top does.
 
 Figures come from the runs named in the table (see `runs/`): Rev A's slice from slice_route_5 and
 signoff_slice_8, Rev B's slice from slice_revb_5 and signoff_slice_revb_3, Rev A's top from
-top_route_8 and signoff_top_9 (flow of commit dd270e8, judgement at commit f446310), Rev B's top from top_revb_4 and
-signoff_top_revb_3 (flow and judgement at commit 7db2bf3; records at the commits after it). Our own
-checks ran on top_route_8 after signoff_top_9, and on top_revb_4 after signoff_top_revb_3.
+top_route_8 and signoff_top_9 (flow of commit dd270e8, judgement at commit f446310), Rev B's top from top_revb_5 and
+signoff_top_revb_4 (flow of commit d3779f5, judgement at commit 523fcbf). Our own checks ran on
+top_route_8 after signoff_top_9, and on top_revb_5 after signoff_top_revb_4.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,25 +96,25 @@ checks ran on top_route_8 after signoff_top_9, and on top_revb_4 after signoff_t
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_8, signoff_slice_revb_3 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_8, signoff_slice_revb_3 |
 | slice slew | <= 0.32 ns | met in both revisions (Rev B worst 0.287 ns) | signoff_slice_8, signoff_slice_revb_3 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -9.0 to +10.0 ps at SS, +5.4 to +14.2 ps at FF (Rev B -13.8 to +7.4 ps, -1.1 to +12.4 ps) | own check on top_route_8 (top_revb_4) |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.6 ps (SS); Rev B slice 45.3 ps, top 98.2 ps (SS; 52.8 ps at FF); sign-off's clock checks pass | own check on slice_route_5, top_route_8, top_revb_4 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.4%, block 18.2%) | own check on slice_route_5, top_route_8, top_revb_4 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -9.0 to +10.0 ps at SS, +5.4 to +14.2 ps at FF (Rev B -13.8 to +7.3 ps, -1.0 to +12.1 ps) | own check on top_route_8 (top_revb_5) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS), top 60.6 ps (SS); Rev B slice 45.3 ps, top 98.4 ps (SS; 53.0 ps at FF); sign-off's clock checks pass | own check on slice_route_5, top_route_8, top_revb_5 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 5.6%, block 18.3% (Rev B top 5.4%, block 18.2%) | own check on slice_route_5, top_route_8, top_revb_5 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,420 against 44,088 (sheet: about 24,000 and 17,000) | own check |
-| top global routing | no overflow | none | top_route_8, top_revb_4 |
-| top detailed routing | no marker | none (Rev B after 8 passes) | top_route_8 (top_revb_4) |
+| top global routing | no overflow | none | top_route_8, top_revb_5 |
+| top detailed routing | no marker | none | top_route_8, top_revb_5 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 with the slice's own bench (27 and 18 by the top's bench alone, which is what counts at a release); top 29 of 30 and 19 of 20 | mutants_slice_s11b, signoff_slice_8, signoff_top_9 |
 | RTL coverage, lines and branches | >= 90% | passes at both levels | signoff_slice_8, signoff_top_5 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +24.2 ps, hold +6.1 ps; Rev B setup +23.4 ps, hold +2.3 ps (top_revb_3: -2.7 ps on update ports' inputs) | signoff_top_9, signoff_top_revb_3 |
-| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 pin at SS (0.328 ns, an update input buffer), none at FF; capacitance met | signoff_top_9, signoff_top_revb_3 |
-| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 41.8 ps (top_route_7: 62.1 ps on 4 of 11,335 pins); Rev B met (48.8 ps) | signoff_top_9, signoff_top_revb_3 |
-| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +22.7 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +23.2 ps, hold +13.9 ps at SS and +2.3 ps at FF, shift passes | own script on top_route_8 and top_revb_4 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_8, slice_revb_5, top_revb_4 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.36% (met), 1.89% | signoff_top_9, signoff_top_revb_3; own check on top_route_8, top_revb_4 |
-| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.10% and 2.44% with the tiled top (top_route_8); Rev B 2.09% and 2.33% on sign-off's | own checks |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,932, all on the partition SRAMs' supply bars | signoff_top_9, signoff_top_revb_3; own check on top_route_8 and top_revb_4 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 63.0%); the abstract closes 38.0% (Rev B 38.7%) | own checks on top_route_8 and top_revb_4 and their abstracts |
-| top power (workload, TT) | | 259.2 mW (Rev B 258.8 mW) | signoff_top_9, signoff_top_revb_3 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +24.2 ps, hold +6.1 ps; Rev B setup +23.2 ps, hold +4.7 ps | signoff_top_9, signoff_top_revb_4 |
+| top slew, capacitance, fanout | within limits | met (top_route_6: 5 pins over 0.32 ns at SS, 3 at FF); Rev B 1 pin at SS (0.328 ns, the driver of an update line into a partition), none at FF; capacitance met | signoff_top_9, signoff_top_revb_4 |
+| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 41.8 ps (top_route_7: 62.1 ps on 4 of 11,335 pins); Rev B 42.0 ps | signoff_top_9, signoff_top_revb_4 |
+| flat timing across the hierarchy, both modes | slack >= 0 | passes: SS func setup +22.7 ps, hold +21.0 ps at SS and +3.0 ps at FF, shift passes; Rev B setup +25.7 ps, hold +11.9 ps at SS and +4.7 ps at FF, shift passes | own script on top_route_8 and top_revb_5 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_5, top_route_8, slice_revb_5, top_revb_5 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.58% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.36% (met), 1.89% | signoff_top_9, signoff_top_revb_4; own check on top_route_8, top_revb_5 |
+| sum of both levels' static IR drop | <= 2% | 3.10% VDD, 2.81% VSS on sign-off's figures; 2.10% and 2.44% with the tiled top (top_route_8); Rev B 2.09% and 2.33% on sign-off's (top_revb_5) | own checks |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, Rev B 2,932, all on the partition SRAMs' supply bars | signoff_top_9, signoff_top_revb_4; own check on top_route_8 and top_revb_5 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.2% of M7 tracks free in the layout (Rev B 62.5%); the abstract closes 38.0% (Rev B 39.1%) | own checks on top_route_8 and top_revb_5 and their abstracts |
+| top power (workload, TT) | | 259.2 mW (Rev B 258.8 mW) | signoff_top_9, signoff_top_revb_4 |
 
 ### Closed
 
@@ -141,11 +145,12 @@ checks ran on top_route_8 after signoff_top_9, and on top_revb_4 after signoff_t
     the top's DRC does not draw (`make check-m4-pads` finds all of them on such bars).
   - Both were tried again with signoff 1.6d on top_route_7 (retry_tool_a) and top_route_8, and read as
     before.
-- Rev B top (top_revb_4, signoff_top_revb_3), each in `signoff/pending`: one slew pin at SS (0.328 ns at
-  the input buffer of `upd2_data[17]`, the far end of a port wire that no cell of the block drives),
-  and the IR and DRC tool rows (1.85% and 2.11%; 2,932 markers). Our own clock check reads the top's
-  register skew at SS as 98.2 ps against our 80 ps margin (top_revb_2 read 71.1 ps; top_revb_3 was not
-  read); sign-off's clock checks pass. Its cause was not read.
+- Rev B top (top_revb_5, signoff_top_revb_4), each in `signoff/pending`: one slew pin at SS (0.328 ns at
+  the output of the `INVx3` that drives `slice_upd_line[27]`), and the IR and DRC tool rows (1.85% and
+  2.11%; 2,932 markers). Our own clock check reads the top's register skew at SS as 98.4 ps against our
+  80 ps margin (top_revb_4: 98.2 ps; top_revb_2 71.1 ps); sign-off's clock checks pass. The late
+  registers belong to three gated result-table entries whose clock gates the tree builder hung behind
+  three of its delay buffers (about 90 ps); the fix lies in the clock tree stage and was not run.
 - The Rev A slice's register skew at SS is 64.0 ps against our 60 ps margin (Rev B's 45.3 ps).
 - The IR sum is over 2% on sign-off's figures in both revisions, and with the tiled top.
 - The update lines reach the partitions' pins at up to 0.62 ns of slew (both revisions); sign-off does
@@ -153,7 +158,8 @@ checks ran on top_route_8 after signoff_top_9, and on top_revb_4 after signoff_t
   weakness read by a probe, not by a check.
 - The Rev B partition's grid differs from Rev A's by the M5 straps at the SRAM halos (review row R21);
   Rev A keeps the grid it was signed off with.
-- Release 1.0 and a clean `make signoff` of both revisions have not been run (about six and a half hours; see Use).
+- Release 1.0 and a clean `make signoff` of both revisions have not been run (about six and a half
+  hours; see Use).
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
   SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
