@@ -122,3 +122,4 @@ mutants_slice_s11b,2026-12-25,d3779f5 with the slice bench,filter_slice,"mutants
 signoff_top_9,2026-12-25,f446310,snoop_filter,"sign-off of top_route_8 with --record (SIGNOFF FAIL only from the stale pending row of clocks; clock-pin slew 41.8 ps at TT; setup +24.2 ps and hold +6.1 ps met; electrical passes; ir 2.59%/2.35% and drc 3109 M4.W.3 tool rows; 259.2 mW)",48,45420,24.2,0,6.1,0,3109,8671.4,,top_clock_leaf.rst
 clocks_a9,2026-12-25,f446310,snoop_filter,"sign-off's clocks group alone on top_route_8 after the stale clocks row was removed: 16 of 16 items pass",48,45420,,,,,,,,top_clock_leaf.rst
 signoff_top_revb_4,2026-12-25,523fcbf,snoop_filter,"sign-off of top_revb_5 with --record (SIGNOFF OPEN: setup +23.2 ps and hold +4.7 ps met; clock-pin slew 42.0 ps; slew 1 pin at SS 0.328 ns on the driver of slice_upd_line[27]; ir 1.85%/2.11% and drc 2932 M4.W.3 tool rows; 258.8 mW)",48,45420,23.2,0,4.7,0,2932,8664.6,,top_clock_leaf.rst
+probe_vtswap,2026-12-25,36d5529,snoop_filter,"Rev B slew pin on sign-off's SS extraction of top_revb_5: _75554_/Y 0.328 ns as routed; 0.265 ns with INVx3 in LVT and 0.229 ns in SLVT (same footprint); no other pin over; worst setup and hold of the session unchanged; not applied",48,45420,,,,,,,,top_clock_leaf.rst

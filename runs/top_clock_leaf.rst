@@ -187,7 +187,11 @@ tracks beside it; the next port wire held 46.2 fF. The new slew pin is the outpu
 ``u_update_routing.slice_upd_line[27]`` (five pins) into the partition. The flow's slew sizing had left
 every driver under its 0.256 ns target on the global routing estimate before the hold rounds. A swap
 to the same cell in a faster threshold flavour keeps its footprint and pins, so the routed database
-would need no new routing, only a new GDS and a sign-off run; that stage was not written.
+would need no new routing, only a new GDS and a sign-off run. A session of our own on sign-off's SS
+extraction of top_revb_5 (probe_vtswap, the functional constraints) read 0.328 ns at that pin, 0.265 ns
+with the cell swapped to ``INVx3_ASAP7_75t_L`` and 0.229 ns with ``INVx3_ASAP7_75t_SL``, no other pin
+over the limit, and the same worst setup and hold slack before and after the swap. The stage that
+would make the swap and write the new GDS was not written.
 
 Our own checks on top_revb_5: flat timing passes at SS and FF in both modes (func setup +25.7 ps, hold
 +11.9 ps at SS and +4.7 ps at FF), scan shift passes on every chain, SLVT 5.39% at the top and 18.20%
