@@ -60,8 +60,8 @@ two of them at each are limits of the sign-off command (rows whose reason starts
   drives the update line `u_update_routing.slice_upd_line[27]` into a partition. The port-wire pin of
   top_revb_4 (0.328 ns at the input buffer of `upd2_data[17]`, 44.7 of its 51.6 fF coupling to two
   neighbours on adjacent M7 tracks) is met on top_revb_5. A same-footprint swap to a faster threshold
-  flavour on the routed database would fix such a driver without new routing, but needs a new GDS and
-  sign-off run and was not made.
+  flavour on the routed database would fix such a driver without new routing (a probe on sign-off's
+  extraction read 0.265 ns with the cell in LVT), but needs a new GDS and sign-off run and was not made.
 - Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, built again by
   `make handoff`'s steps from top_route_8 and top_revb_5 after their sign-off runs (neither top signed
   off), and the pin comparison passes on them (84 east pins moved in order, 1,166 kept;
