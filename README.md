@@ -131,6 +131,9 @@ top_route_8 after signoff_top_9, and on top_revb_5 after signoff_top_revb_4.
 - The causes of the top's open IR and DRC checks (`runs/top_ir.rst`, `runs/top_drc.rst`), with our
   own checks for both (`make check-ir-spread`, `make check-m4-pads`).
 - The cell counts derived unit by unit in the specification, and checked against the flow.
+- Timing, hold, slew and clock checks of the Rev A top at sign-off (signoff_top_9, with clocks_a9),
+  and flat timing across the hierarchy at SS and FF in both modes for both revisions; the clock pins'
+  slew at both tops after the clock leaf split (`runs/top_clock_leaf.rst`).
 - Rev B's flow and sign-off configurations (`REVISION=b`; `signoff/*_revb.toml`), and the pin
   comparison of the two revisions (`make compare-pins`, tried on small pin files and on a Rev B moved
   by hand).
