@@ -100,7 +100,6 @@ four hold rounds and 204 hold cells as before (hold +10.02 ps, update inputs +15
 global routing ran at commit dd270e8; the step added in d3779f5 does not run on it (1.4 ps lost), so
 its stage's sums were taken again for the later script without running it.
 
-
 Neither global routing has overflow.
 
 Rev A routed and judged: top_route_8 and signoff_top_9
