@@ -171,6 +171,19 @@ foreach {check side} {setup max hold min} {
   figure [format "%-5s worst slack %9.1f ps" $check $worst]
 }
 
+# SLEW
+# Sign-off judges pin slew at each level alone: at the top it skips the partitions' pins, whose
+# view has no limit, and the partition's own run drives its inputs with a BUFx4. Only the joined
+# netlists show the slew that a top wire brings to the first cell inside a partition. Every pin
+# is held here to the kit's limit, which sign-off applies at 0.32 ns.
+set slew_limit [setting FLAT_SLEW_LIMIT 320]
+set_max_transition $slew_limit [current_design]
+set slew_violations [sta::max_slew_violation_count]
+# The slack comes in the library's unit (ps), unlike the path slacks above.
+set slew_slack [sta::max_slew_check_slack]
+report_check_types -max_slew -violators -digits 1 > $report_dir/slew_violators.txt
+figure [format "slew  pins over %.0f ps %d  worst slack %9.1f ps" $slew_limit $slew_violations $slew_slack]
+
 # PARTITION BOUNDARIES
 # Every path into a slice crosses one of its input pins, and every path out one of its output
 # pins. The clock pin carries no data and is left out.
@@ -218,6 +231,9 @@ foreach {check side} {setup max hold min} {
   if {[sta::endpoint_violation_count $side] > 0} {
     lappend misses "$check violated"
   }
+}
+if {$slew_violations > 0} {
+  lappend misses "$slew_violations pins over the slew limit"
 }
 if {[llength $misses]} {
   figure "FLAT TIMING FAIL ($mode, $corner): [join $misses {, }]"

@@ -1,9 +1,10 @@
 include = ["signoff/snoop_filter.limits.toml", "signoff/snoop_filter.common.toml"]
 
-# The routed top to judge: base (the flow) or eco (signoff run ... -D variant=eco)
+# The routed top to judge: swap (the flow's routed top after its threshold swap), base (the flow's
+# alone) or eco (signoff run ... -D variant=eco)
 [vars]
 revision = "a"
-variant = "base"
+variant = "swap"
 build = "build/snoop_filter"
 slice_build = "build/filter_slice"
 slice_signoff = "build/signoff/filter_slice"

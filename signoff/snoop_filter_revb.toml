@@ -3,7 +3,7 @@ include = ["signoff/snoop_filter.limits.toml", "signoff/snoop_filter.common.toml
 
 [vars]
 revision = "b"
-variant = "base"
+variant = "swap"
 build = "build/snoop_filter_revb"
 slice_build = "build/filter_slice_revb"
 slice_signoff = "build/signoff/filter_slice_revb"

@@ -1,12 +1,13 @@
 .PHONY: top-final top-abstract top-handoff top-bumps
 
 # FINAL LAYOUT
-# The views, checks and sign-off read the routed top of TOP_FINAL_VARIANT: base, from the flow, or
-# eco, from the ECO on it (flow/snoop_filter/eco.mk).
-TOP_FINAL_VARIANT ?= base
+# The views, checks and sign-off read the routed top of TOP_FINAL_VARIANT: swap, the flow's routed
+# top after its threshold swap, base, the flow's alone, or eco, from the routing ECO on it
+# (flow/snoop_filter/eco.mk).
+TOP_FINAL_VARIANT ?= swap
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/$(TOP_FINAL_VARIANT)
 
-top-final: $(if $(filter eco,$(TOP_FINAL_VARIANT)),top-eco,top-finish)
+top-final: $(if $(filter eco,$(TOP_FINAL_VARIANT)),top-eco,$(if $(filter swap,$(TOP_FINAL_VARIANT)),top-swap,top-finish))
 
 # ABSTRACT
 # The LEF leaves the M7 reservation open. Each corner's timing view is written in a session of
