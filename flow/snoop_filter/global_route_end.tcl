@@ -9,8 +9,18 @@ source [file join [file dirname [info script]] size_for_slew.tcl]
 # Cell swaps and moves outside the resizer's own commands leave the estimator's list of changed
 # nets filled, which the next repair refuses (EST-0104), and only a placement estimate empties it;
 # the global-routing estimate is then made again from the routes.
+# An incremental route that ends with overflow fails (GRT-0116) where a full route with its extra
+# iterations would not: Rev B's first clock leaf split with the partitions' pins under the slew limit
+# (25 leaves, flow of 4325597) stopped so, while its full route before it had no overflow. Every net
+# is then routed again, with the flow's arguments; overflow left after that still stops the stage.
 proc ::route_placement_changes {name} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt} message]} {
+    if {![string match *GRT-0116* $message]} {
+      error $message
+    }
+    utl::warn FLW 76 "Incremental global routing after $name left overflow; every net is routed again."
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${name}_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   report_worst_slack -max
