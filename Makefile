@@ -3,8 +3,8 @@ THREADS ?= 8
 
 export PROJECT_ROOT := $(CURDIR)
 
-.PHONY: all test ci ci-layout check-function check-function-slice check-function-top signoff signoff-chain-a \
-	signoff-chain-b signoff-judge handoff slice-handoff clean
+.PHONY: all test ci ci-layout check-function check-function-slice check-function-top signoff signoff-build-a \
+	signoff-build-b top-final-b signoff-judge-a signoff-judge handoff slice-handoff clean
 
 all: test
 
@@ -38,29 +38,35 @@ check-function-top:
 # SIGN-OFF
 # Both revisions of both levels from their sources to GDS, the sign-off command on each, then the
 # project's own checks. Rev B starts from Rev A's synthesized netlists, so Rev A's slice and top
-# synthesis come first; then each revision builds, signs off and checks in a chain of its own, the
-# two chains side by side. Detailed routing of a top at 7 threads peaks at about 14 GB (25 GB at 14
-# threads), so both tops route at once. Every run keeps its own thread count (the slice 12, the top
-# 8, 7 for routing), so the results do not depend on what runs beside it. Every step runs even after
-# a failure, and the target fails if any did.
+# synthesis come first; the Rev A top and the whole of Rev B then build side by side up to global
+# routing. Detailed routing of a top takes up to 25 GB, so the two tops route one after the other,
+# and Rev A's sign-off runs beside Rev B's routing. At 7 threads a top's routing took as much memory
+# (21 GB in its second pass, top_route_9 at 4325597), so two side by side do not fit in 48 GB either. Every run keeps its own thread count (the slice
+# 12, the top 8 and 14 for routing), so the results do not depend on what runs beside it. Every step
+# runs even after a failure, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final REVISION=a
 	$(MAKE) --no-print-directory top-synth REVISION=a
-	$(MAKE) --no-print-directory -j 2 signoff-chain-a signoff-chain-b
-
-# Rev A's sign-off runs beside Rev B's routing and keeps to four jobs; Rev B's runs last.
-signoff-chain-a:
 	status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-build-a signoff-build-b || status=1; \
 	$(MAKE) --no-print-directory top-final REVISION=a || status=1; \
-	$(MAKE) --no-print-directory signoff-judge REVISION=a SIGNOFF_JOBS=4 || status=1; \
-	exit $$status
-
-signoff-chain-b:
-	status=0; \
-	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final REVISION=b || status=1; \
-	$(MAKE) --no-print-directory top-final REVISION=b || status=1; \
+	$(MAKE) --no-print-directory -j 2 top-final-b signoff-judge-a || status=1; \
 	$(MAKE) --no-print-directory signoff-judge REVISION=b || status=1; \
 	exit $$status
+
+signoff-build-a:
+	$(MAKE) --no-print-directory top-grt REVISION=a
+
+signoff-build-b:
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final REVISION=b
+	$(MAKE) --no-print-directory top-grt REVISION=b
+
+top-final-b:
+	$(MAKE) --no-print-directory top-final REVISION=b
+
+# Beside a top's detailed routing (14 threads), sign-off keeps to four jobs.
+signoff-judge-a:
+	$(MAKE) --no-print-directory signoff-judge REVISION=a SIGNOFF_JOBS=4
 
 SIGNOFF_JOBS ?= 8
 
