@@ -123,3 +123,12 @@ signoff_top_9,2026-12-25,f446310,snoop_filter,"sign-off of top_route_8 with --re
 clocks_a9,2026-12-25,f446310,snoop_filter,"sign-off's clocks group alone on top_route_8 after the stale clocks row was removed: 16 of 16 items pass",48,45420,,,,,,,,top_clock_leaf.rst
 signoff_top_revb_4,2026-12-25,523fcbf,snoop_filter,"sign-off of top_revb_5 with --record (SIGNOFF OPEN: setup +23.2 ps and hold +4.7 ps met; clock-pin slew 42.0 ps; slew 1 pin at SS 0.328 ns on the driver of slice_upd_line[27]; ir 1.85%/2.11% and drc 2932 M4.W.3 tool rows; 258.8 mW)",48,45420,23.2,0,4.7,0,2932,8664.6,,top_clock_leaf.rst
 probe_vtswap,2026-12-25,36d5529,snoop_filter,"Rev B slew pin on sign-off's SS extraction of top_revb_5: _75554_/Y 0.328 ns as routed; 0.265 ns with INVx3 in LVT and 0.229 ns in SLVT (same footprint); no other pin over; worst setup and hold of the session unchanged; not applied",48,45420,,,,,,,,top_clock_leaf.rst
+probe_slew_flow,2026-12-25,23d12fb,snoop_filter,"pin slew at SS on the flow's extraction of top_route_8 and top_revb_5 with a 250 ps design limit: 253 partition input pins of top_route_8 over 320 ps (worst 659.0 ps at u_slice2/upd_fill[6], one INVx4 driving all four partitions), top_revb_5 worst 569.0 ps; _75554_/Y 328.2 ps as at sign-off",48,45420,,,,,,,,top_boundary_slew.rst
+probe_bound,2026-12-25,23d12fb,snoop_filter,"top_route_8's global routing database with set_max_transition 320 on the design and one repair_design: 249 nets buffered (498 buffers); partition pins over 256 ps 495 before (worst 680 ps) and 11 after (worst 320.0 ps); setup +54.0 ps and hold +26.9 ps at SS under the estimate unchanged",48,45420,54.0,,26.9,,,,,top_boundary_slew.rst
+flat_s12_old_a,2026-12-25,edbd165,snoop_filter,"flat timing with the pin slew check on top_route_8 and sign-off's extraction (SS; func): FAIL on slew alone, 262 pins over 320 ps (worst 659.3 ps at u_slice2/hold3857/A); setup +22.7 ps and hold +21.0 ps met",48,45420,22.7,0,21.0,,,,,top_boundary_slew.rst
+flat_s12_old_b,2026-12-25,edbd165,snoop_filter,"flat timing with the pin slew check on top_revb_5 (SS; func): FAIL on slew alone, 214 pins over 320 ps (worst 569.6 ps); setup +25.7 ps and hold +11.9 ps met",48,45420,25.7,0,11.9,,,,,top_boundary_slew.rst
+swap_revb5,2026-12-25,edbd165,snoop_filter,"threshold swap stage on top_revb_5 with sign-off's extraction: 2 INVx3 from RVT to LVT (_75554_/Y 328.2 -> 265.4 ps; _51260_/Y 311.7 -> 253.2 ps); worst setup +23.9 ps and hold +4.7 ps unchanged; new GDS",48,45420,23.9,,4.7,,,,,top_boundary_slew.rst
+top_route_9_grt,2026-12-25,4325597,snoop_filter,"Rev A global routing with the slew limit on the partitions' pins: setup +55.07 ps and hold +10.01 ps under the estimate (4 hold rounds, 184 update hold cells), no overflow; partition pins worst 202.8 ps at SS on the estimate (none over 256 ps)",48,45420,55.07,,10.01,0,,,,top_boundary_slew.rst
+top_revb_6_grt1,2026-12-26,4325597,snoop_filter,"Rev B global routing with the slew limit on the partitions' pins: stopped (GRT-0116) at the incremental route after the first clock leaf split (25 leaves); the full route before it had no overflow",48,45420,,,,,,,,top_boundary_slew.rst
+top_revb_6_grt,2026-12-26,8fedf77,snoop_filter,"Rev B global routing again with a full route after the overflowing incremental one: no overflow; 34 clock leaves split in two passes, setup fell to -2.37 ps and was repaired to +50.71 ps; hold +10.01 ps after 3 rounds; partition pins worst 221.7 ps on the estimate",48,45420,50.71,,10.01,0,,,,top_boundary_slew.rst
+signoff_top_revb_5,2026-12-26,a8e1ee3,snoop_filter,"sign-off of top_revb_5 after the threshold swap stage (variant swap) with --record: SIGNOFF OPEN, 27 checks pass, open only the ir (1.85%/2.11%) and drc (2932 M4.W.3) tool rows; electrical passes (worst slew input176/A 0.308 ns at SS); setup +23.2 ps, hold +4.7 ps; clock-pin slew 42.0 ps",48,45420,23.2,0,4.7,0,2932,8664.6,,top_boundary_slew.rst

@@ -105,7 +105,7 @@ snoop_filter_revb,bench_update_backlog_max,0
 snoop_filter_revb,bench_updates_per_cycle,2
 snoop_filter_revb,bench_workload_mean_latency_cycles,10.23
 snoop_filter_revb,cell_area_um2,8664.65
-snoop_filter_revb,core_area_um2,98535.2
+snoop_filter_revb,core_area_um2,15988.5
 snoop_filter_revb,die_area_um2,101368
 snoop_filter_revb,excepted_endpoints,384
 snoop_filter_revb,exceptions,20
