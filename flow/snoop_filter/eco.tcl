@@ -137,4 +137,8 @@ global_connect
 # The database is written as DEF, which flow/snoop_filter/eco_abstract.tcl reads against the
 # partition's present abstract.
 write_def $::env(RESULTS_DIR)/6_1_eco.def
+set core [[ord::get_db_block] getCoreArea]
+set core_file [open $::env(RESULTS_DIR)/6_1_eco.core w]
+puts $core_file "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+close $core_file
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -111,4 +111,8 @@ if {[llength $misses]} {
 # The database goes on as DEF, which flow/snoop_filter/eco_abstract.tcl reads against the
 # partition's present abstract, as for the routing ECO.
 write_def $::env(RESULTS_DIR)/6_1_eco.def
+set core [[ord::get_db_block] getCoreArea]
+set core_file [open $::env(RESULTS_DIR)/6_1_eco.core w]
+puts $core_file "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+close $core_file
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
