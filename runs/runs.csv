@@ -132,3 +132,9 @@ top_route_9_grt,2026-12-25,4325597,snoop_filter,"Rev A global routing with the s
 top_revb_6_grt1,2026-12-26,4325597,snoop_filter,"Rev B global routing with the slew limit on the partitions' pins: stopped (GRT-0116) at the incremental route after the first clock leaf split (25 leaves); the full route before it had no overflow",48,45420,,,,,,,,top_boundary_slew.rst
 top_revb_6_grt,2026-12-26,8fedf77,snoop_filter,"Rev B global routing again with a full route after the overflowing incremental one: no overflow; 34 clock leaves split in two passes, setup fell to -2.37 ps and was repaired to +50.71 ps; hold +10.01 ps after 3 rounds; partition pins worst 221.7 ps on the estimate",48,45420,50.71,,10.01,0,,,,top_boundary_slew.rst
 signoff_top_revb_5,2026-12-26,a8e1ee3,snoop_filter,"sign-off of top_revb_5 after the threshold swap stage (variant swap) with --record: SIGNOFF OPEN, 27 checks pass, open only the ir (1.85%/2.11%) and drc (2932 M4.W.3) tool rows; electrical passes (worst slew input176/A 0.308 ns at SS); setup +23.2 ps, hold +4.7 ps; clock-pin slew 42.0 ps",48,45420,23.2,0,4.7,0,2932,8664.6,,top_boundary_slew.rst
+top_route_9_try7,2026-12-26,4325597,snoop_filter,"detailed routing of both tops side by side at 7 threads each: stopped after 39 minutes with Rev A's routing at 21.0 GB (first pass not done) and Rev B's at 14.9 GB, 5 GB of the machine left and no swap",48,45420,,,,,,,,top_boundary_slew.rst
+top_route_9,2026-12-26,8fedf77,snoop_filter,"GDS of Rev A with the slew limit on the partitions' pins (global routing of 4325597, unchanged by 8fedf77): detailed routing clean after 12 passes, 2 h 18 min at 14 threads beside other runs, 25.7 GB; the swap stage of edbd165 stopped on one port-driven pin over 320 ps (hold19086/A 321.3 ps) with nothing to swap; setup +9.1 ps and hold +4.6 ps on sign-off's extraction with the flow's constraints",48,45420,9.1,,4.6,0,0,8690.8,,top_boundary_slew.rst
+signoff_top_10,2026-12-26,1aca901,snoop_filter,"sign-off of top_route_9 (variant base) with --record: SIGNOFF OPEN, 26 checks pass; open: electrical (1 pin at SS, hold19086/A 0.321 ns, pending row), ir (2.59%/2.35%) and drc (3109 M4.W.3) tool rows; setup +13.9 ps, hold +4.6 ps; clock-pin slew 43.0 ps; 259.4 mW",48,45420,13.9,0,4.6,0,3109,8690.8,,top_boundary_slew.rst
+signoff_top_revb_6,2026-12-26,6e65881,snoop_filter,"sign-off of top_revb_5 after the swap stage run again with the core area kept (signoff_top_revb_5 had recorded a core of 15988.5 um2 from the DEF's rows) with --record: SIGNOFF OPEN, 27 checks pass, open only the ir (1.85%/2.11%) and drc (2932) tool rows; setup +23.2 ps, hold +4.7 ps; worst pin slew 0.308 ns",48,45420,23.2,0,4.7,0,2932,8664.6,,top_boundary_slew.rst
+own_checks_s12_a,2026-12-26,1aca901,snoop_filter,"own checks on top_route_9 after signoff_top_10: scan shift, four-state, utilization, channels (8.03 um), SLVT (5.44% top, 18.26% block), M7 (64.6% free; abstract 37.5% closed), partitions' registers (-9.0 to +12.0 ps at SS, +5.4 to +15.2 ps at FF), top skew 77.3 ps, M4 pads and cell counts pass; slice skew 64.0 ps, IR sum 3.10%/2.81%, tiled IR 1.65%/1.98% miss; flat timing met setup +8.8 ps and hold +17.5 ps (SS) and +3.0 ps (FF) but fails on slew: 13 pins at SS (12 output ports, hold19086/A), 2 ports at FF, none inside the partitions",48,45420,8.8,0,3.0,,,,,top_boundary_slew.rst
+own_checks_s12_b,2026-12-26,6e65881,snoop_filter,"own checks on top_revb_5 after its swap and signoff_top_revb_6: scan shift, four-state, utilization, channels, SLVT, M7, partitions' registers, M4 pads and cell counts pass; top skew 98.4 ps, IR sum 2.09%/2.33%, tiled VSS 1.89% miss; flat timing met setup +25.7 ps and hold +11.9 ps (SS) and +4.7 ps (FF) but fails on slew: 211 pins at SS (mostly inside the partitions), 43 at FF",48,45420,25.7,0,4.7,,,,,top_boundary_slew.rst

@@ -128,3 +128,54 @@ pass not yet done), Rev B's 14.9 GB eight minutes into its first, and 5 GB of th
 with no swap. Both were stopped. At 14 threads the same routing had peaked at 25 GB, so its memory does
 not follow its thread count. The tops route one after the other at 14 threads again (commit a8e1ee3),
 and only Rev A was routed again in this session.
+
+Rev A routed with the limit (top_route_9)
+-----------------------------------------
+
+Rev A's top was then routed alone at 14 threads: clean after 12 passes, 2 hours 18 minutes beside a CI
+run and a sign-off run, 25.7 GB at its peak. Sign-off (signoff_top_10, at commit 1aca901, the flow's
+top without its swap, since the swap had nothing to swap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_8 (signoff_top_9)
+     - top_route_9 (signoff_top_10)
+   * - verdict
+     - FAIL only from a stale pending row; IR and DRC tool rows
+     - OPEN: IR and DRC tool rows, one slew pin
+   * - setup / hold
+     - +24.2 / +6.1 ps
+     - +13.9 / +4.6 ps
+   * - cell pins over 0.32 ns (sign-off)
+     - none (worst 0.308 ns at an input buffer on a port wire)
+     - 1: ``hold19086/A`` 0.321 ns at SS
+   * - clock-pin slew at TT
+     - 41.8 ps
+     - 43.0 ps
+   * - flat timing, pins over 320 ps at SS: inside partitions / ports / top cells
+     - 249 / 13 / 0
+     - 0 / 12 / 1
+   * - flat timing setup / hold at SS / hold at FF (func)
+     - +22.7 / +21.0 / +3.0 ps
+     - +8.8 / +17.5 / +3.0 ps
+   * - top core_clk register skew at SS (own check)
+     - 60.6 ps
+     - 77.3 ps
+
+The partition pins are closed. What is left:
+
+- ``hold19086/A`` is the hold buffer that the hold rounds at global routing put at the spine's end of
+  the north port wire of ``upd2_data[21]``: 156 um of M7 across a partition, 49 fF, driven by the
+  constraints' ``BUFx4`` outside the block. top_route_8 had the port's input buffer (LVT) there and read
+  0.308 ns at the same kind of pin; the hold buffer is an RVT ``BUFx2`` with the lowest input
+  capacitance of the three flavours, so no swap helps, and the stage that was written to stop on such a
+  pin now lists it and leaves it to sign-off (commit 1aca901). The same wire holds the worst setup
+  path, port to ``u_update_routing.port_line[89]`` through that buffer, the input buffer and an update
+  hold cell (+13.9 ps). A fix would put the input buffer, not a hold cell, at the wire's end, and was
+  not run.
+- 12 output ports (``apb_prdata``, ``apb_pready``, ``scan_out``) reach their south-edge pins with 356 to
+  418 ps at SS into the 10 fF load of the constraints; top_route_8 had 13 such ports. Sign-off does
+  not judge a port's slew, and the flow's estimate read them under the limit; the cause (their wires'
+  length and coupling against the estimate) was not read.
