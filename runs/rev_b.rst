@@ -169,7 +169,8 @@ Pin comparison on the routed tops
 ---------------------------------
 
 ``make compare-pins`` read both revisions' delivered views from ``make handoff``: Rev A's top from
-top_route_8 and Rev B's from top_revb_5, with both partitions' (earlier runs on top_route_7 and top_revb_4, top_route_5 and
+top_route_9 and Rev B's from top_revb_5 after its threshold swap, with both partitions' (earlier runs on
+top_route_8 and top_revb_5, top_route_7 and top_revb_4, top_route_5 and
 top_revb_2, and on top_route_4's DEF with top_route_3's abstract, gave the same verdict and the same
 lines). The report's head, and the first east pins::
 

@@ -166,8 +166,8 @@ abstract after the hand-off views were written), and on top_revb_5 after signoff
   difference; the slice's own constraints were not changed.
 - The Rev B partition's grid differs from Rev A's by the M5 straps at the SRAM halos (review row R21);
   Rev A keeps the grid it was signed off with.
-- Release 1.0 and a clean `make signoff` of both revisions have not been run (about six and a half
-  hours; see Use). No `signoff run --release` was made: every top still has open items, which the
+- Release 1.0 and a clean `make signoff` of both revisions have not been run (about six and three
+  quarter hours; see Use). No `signoff run --release` was made: every top still has open items, which the
   release bars do not allow.
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
@@ -232,10 +232,10 @@ detailed routings of 25 GB do not fit beside each other in 48 GB, and at 7 threa
 the tops route one after the other. The threshold swap after each top's finish takes about 12
 minutes, most of it sign-off's extraction and the final report. Rev A's
 sign-off (63 to 78 minutes at four jobs) runs beside Rev B's routing. The path through the slice, the
-Rev A top, both detailed routings and Rev B's sign-off is therefore about six and a half hours, over
-the five-hour aim, and no clean run of both revisions has been made. Most of a top's routing time is
-in the first two passes (29,175 markers after the first on top_route_8); what makes them slow was not
-read.
+Rev A top, both detailed routings, Rev B's swap and Rev B's sign-off is therefore about six and three
+quarter hours, over the five-hour aim, and no clean run of both revisions has been made. Most of a
+top's routing time is in the first two passes (29,175 markers after the first on top_route_8, 30,143
+on top_route_9, 17,329 of them on M2); what makes them slow was not read further.
 
 ## Layout of the repository
 
