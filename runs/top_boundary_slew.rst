@@ -177,5 +177,12 @@ The partition pins are closed. What is left:
   not run.
 - 12 output ports (``apb_prdata``, ``apb_pready``, ``scan_out``) reach their south-edge pins with 356 to
   418 ps at SS into the 10 fF load of the constraints; top_route_8 had 13 such ports. Sign-off does
-  not judge a port's slew, and the flow's estimate read them under the limit; the cause (their wires'
-  length and coupling against the estimate) was not read.
+  not judge a port's slew. A session on top_route_9 with sign-off's SS extraction and the flow's
+  constraints read the worst two: ``apb_prdata[10]`` is driven by ``output888`` (a ``BUFx3``, LVT) in the
+  spine at (158, 171) through 171 um to its pin at (158, 0), 47.1 fF of wire and the 10 fF load; the
+  buffer's output reads 255.6 ps and the pin 381.3 ps (flat timing, which also holds the port to the
+  limit, 417.6 ps). ``apb_pready`` reads the same (``BUFx3`` at (147, 160), 46.7 fF, 253.6 to 370.0 ps).
+  Each output wire crosses a partition row to the south edge, as the north and south input wires do;
+  on sign-off's extraction the buffers' own outputs read over the 213 ps to which the flow's slew
+  sizing holds port drivers on its estimate (0.32 ns over 1.5). A stronger driver, or one at the
+  partition's far edge, was not tried.
