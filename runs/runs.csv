@@ -138,3 +138,5 @@ signoff_top_10,2026-12-26,1aca901,snoop_filter,"sign-off of top_route_9 (variant
 signoff_top_revb_6,2026-12-26,6e65881,snoop_filter,"sign-off of top_revb_5 after the swap stage run again with the core area kept (signoff_top_revb_5 had recorded a core of 15988.5 um2 from the DEF's rows) with --record: SIGNOFF OPEN, 27 checks pass, open only the ir (1.85%/2.11%) and drc (2932) tool rows; setup +23.2 ps, hold +4.7 ps; worst pin slew 0.308 ns",48,45420,23.2,0,4.7,0,2932,8664.6,,top_boundary_slew.rst
 own_checks_s12_a,2026-12-26,1aca901,snoop_filter,"own checks on top_route_9 after signoff_top_10: scan shift, four-state, utilization, channels (8.03 um), SLVT (5.44% top, 18.26% block), M7 (64.6% free; abstract 37.5% closed), partitions' registers (-9.0 to +12.0 ps at SS, +5.4 to +15.2 ps at FF), top skew 77.3 ps, M4 pads and cell counts pass; slice skew 64.0 ps, IR sum 3.10%/2.81%, tiled IR 1.65%/1.98% miss; flat timing met setup +8.8 ps and hold +17.5 ps (SS) and +3.0 ps (FF) but fails on slew: 13 pins at SS (12 output ports, hold19086/A), 2 ports at FF, none inside the partitions",48,45420,8.8,0,3.0,,,,,top_boundary_slew.rst
 own_checks_s12_b,2026-12-26,6e65881,snoop_filter,"own checks on top_revb_5 after its swap and signoff_top_revb_6: scan shift, four-state, utilization, channels, SLVT, M7, partitions' registers, M4 pads and cell counts pass; top skew 98.4 ps, IR sum 2.09%/2.33%, tiled VSS 1.89% miss; flat timing met setup +25.7 ps and hold +11.9 ps (SS) and +4.7 ps (FF) but fails on slew: 211 pins at SS (mostly inside the partitions), 43 at FF",48,45420,25.7,0,4.7,,,,,top_boundary_slew.rst
+release_filter_slice,2026-12-26,0af38c7,filter_slice,"signoff run --release on slice_route_5 (Rev A partition): SIGNOFF PASS under the release bars, 29 checks pass; mutants 27 of 30 and 18 of 20 (the extra slice bench does not count at a release)",48,25030,,,,,,,,mutants.rst
+release_filter_slice_revb,2026-12-26,0af38c7,filter_slice,"signoff run --release on slice_revb_5 (Rev B partition): SIGNOFF PASS under the release bars, 29 checks pass; mutants 27 of 30 and 18 of 20",48,25030,,,,,,,,rev_b.rst

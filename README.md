@@ -22,7 +22,9 @@ SIGNOFF PASS; neither top does. At both tops every failing check is listed in `s
 whose reason starts with "tool:").
 
 - Partitions: SIGNOFF PASS for Rev A (signoff_slice_8 on slice_route_5) and Rev B (signoff_slice_revb_3
-  on slice_revb_5).
+  on slice_revb_5), and SIGNOFF PASS again under the release bars (`signoff run --release`,
+  release_filter_slice and release_filter_slice_revb at commit 0af38c7; mutants 27 of 30 and 18 of 20,
+  since the slice's extra bench does not count at a release).
 - Slew at the partitions' pins (`runs/top_boundary_slew.rst`). A probe of top_route_8 found the update
   lines reaching 253 partition input pins over the 320 ps slew limit at SS (up to 659 ps, one inverter
   driving the same pin of all four partitions). No check read them: sign-off's pin slew check skips
@@ -32,7 +34,8 @@ whose reason starts with "tool:").
   cell. The flow's SDC now puts the limit on the whole design, so the repairs buffer those wires.
 - Rev A top, top_route_9 (flow of commit 8fedf77; global routing at 4325597, whose later changes do
   not touch it), routed clean (2 hours 18 minutes at 14 threads beside a CI run and a sign-off run,
-  25.7 GB), judged by signoff_top_10 (at commit 1aca901, `--record`): SIGNOFF OPEN, 26 checks passing.
+  25.7 GB), judged by signoff_top_10 (at commit 1aca901, `--record`, on the flow's top with `-D variant=base`;
+  the swap stage, run after it, swaps nothing there): SIGNOFF OPEN, 26 checks passing.
   Setup +13.9 ps and hold +4.6 ps at every corner in both modes; clock-pin slew 43.0 ps at TT. Open,
   each in `signoff/pending`: the IR (2.59%, 2.35%) and DRC (3,109 M4.W.3) tool rows, and one slew pin,
   0.321 ns at SS at `hold19086/A`, the hold buffer that now ends the 156 um M7 wire of the north port
@@ -167,8 +170,8 @@ abstract after the hand-off views were written), and on top_revb_5 after signoff
 - The Rev B partition's grid differs from Rev A's by the M5 straps at the SRAM halos (review row R21);
   Rev A keeps the grid it was signed off with.
 - Release 1.0 and a clean `make signoff` of both revisions have not been run (about six and three
-  quarter hours; see Use). No `signoff run --release` was made: every top still has open items, which the
-  release bars do not allow.
+  quarter hours; see Use). `signoff run --release` was run on both partitions, which pass; not on the
+  tops, whose open items the release bars do not allow. No release is named.
 - The top's tiled IR misses were divided along their paths (`runs/top_ir.rst`): the VDD spot lies in
   7.9 um channel rows between the tracker SRAMs fed by one strap; a second strap or moving the two
   SRAM clock buffers was estimated at 1.28%, but neither was run. No fix for the VSS corner was found.
@@ -185,7 +188,8 @@ abstract after the hand-off views were written), and on top_revb_5 after signoff
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
 CI (`make test`) passed in a fresh clone with an empty HOME at commit a8e1ee3 (16 minutes, beside a
-top's detailed routing and a sign-off run).
+top's detailed routing and a sign-off run). The commits after it changed the swap and ECO stage
+scripts, which CI does not run, and the records; CI was not run again on them.
 
 ### RTL freeze
 
