@@ -127,7 +127,7 @@ working session. It did not fit in memory: after 39 minutes Rev A's routing held
 pass not yet done), Rev B's 14.9 GB eight minutes into its first, and 5 GB of the machine were left,
 with no swap. Both were stopped. At 14 threads the same routing had peaked at 25 GB, so its memory does
 not follow its thread count. The tops route one after the other at 14 threads again (commit a8e1ee3),
-and only Rev A was routed again in this session.
+and only Rev A was routed again.
 
 Rev A routed with the limit (top_route_9)
 -----------------------------------------

@@ -46,7 +46,7 @@ whose reason starts with "tool:").
 - Rev B top: the flow of this commit reached global routing only (top_revb_6: no overflow after a
   full route that the flow now runs where an incremental one leaves overflow; setup +50.7 ps and hold
   +10.0 ps under the estimate). Two tops' detailed routing side by side at 7 threads did not fit in
-  48 GB, and one after the other did not fit in the session, so top_revb_6 was not routed. The Rev B
+  48 GB, and one after the other did not fit in the time left for these runs, so top_revb_6 was not routed. The Rev B
   figures are those of top_revb_5 (flow of commit d3779f5) after the new threshold swap stage, judged
   by signoff_top_revb_6 (at commit 6e65881, `--record`): SIGNOFF OPEN, 27 checks passing, open only the
   IR (1.85%, 2.11%) and DRC (2,932) tool rows. Setup +23.2 ps, hold +4.7 ps, worst pin slew 0.308 ns at
