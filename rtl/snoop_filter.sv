@@ -265,9 +265,11 @@ module snoop_filter
   logic [$clog2(NUM_PORTS + 1)-1:0]              completed_count;
   logic [$clog2(NUM_PORTS * NUM_AGENTS + 1)-1:0] skipped_count;
 
+  // The output stage clears on the same term as snp_in<p>_ready and the update link, so
+  // snp_out<p>_valid is 0 from the first cycle in which any reset stage is asserted.
   top_snoop_egress u_snoop_egress (
     .clk             (core_clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (reset_released),
     .head_filled     (head_filled),
     .head_payload    (head_payload),
     .result_done     (result_done),

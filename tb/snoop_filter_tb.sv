@@ -212,6 +212,7 @@ module snoop_filter_tb;
   logic [7:0] last_out_target [NUM_PORTS];
   longint delivered [NUM_PORTS];
   longint snoops_out_total;
+  longint outputs_at_reset_end;
   longint skipped_total;
   bit latency_check;
   bit exact_targets;
@@ -468,6 +469,7 @@ module snoop_filter_tb;
     out_ready_percent = 100;
     out_ready_low = '0;
     snoops_out_total = 0;
+    outputs_at_reset_end = 0;
     skipped_total = 0;
     latency_check = 0;
     exact_targets = 0;
@@ -648,6 +650,7 @@ module snoop_filter_tb;
       watch_credit_loop();
       watch_link();
       watch_core_reset();
+      watch_reset_outputs();
     end
   end
 
@@ -688,6 +691,7 @@ module snoop_filter_tb;
     if (core_reset_active && core_rst_n && (snp_in_ready != '0 || upd_link_up === 1'b1)) begin
       void'(model.core_reset_finished());
       core_reset_active = 0;
+      outputs_at_reset_end = snoops_out_total;
       if (traffic_off()) begin
         model.quiet_started(cycle);
       end
@@ -914,6 +918,16 @@ module snoop_filter_tb;
       if (upd_link_up !== 1'b0) begin
         fail("upd_link_up high during the core reset");
       end
+    end
+  endfunction
+
+  // Once snp_in ready and the link are both 0 in a core reset, the reset has reached the logic, and
+  // no port may offer a snoop until it ends. Transfers before that, with the reset still in the
+  // synchronizer, are legal.
+  function automatic void watch_reset_outputs();
+    if (core_reset_active && snp_in_ready === '0 && upd_link_up === 1'b0 && snp_out_valid !== '0) begin
+      fail($sformatf("snp_out valid %04b (ready %04b) %0d cycles after the core reset pin fell, with snp_in ready and upd_link_up at 0",
+                     snp_out_valid, snp_out_ready, cycle - reset_assert_cycle));
     end
   endfunction
 
@@ -2187,6 +2201,110 @@ module snoop_filter_tb;
 
       // Back-to-back short resets while the register link comes up
       back_to_back_phase();
+
+      // Resets behind stalled ports
+      stalled_port_resets();
+    endtask
+
+    // TEST: CORE RESET BEHIND STALLED PORTS
+    // The stalled ports hold snoops in their output and skid registers and in the tracker when the
+    // pin falls, and their snp_out ready rises some cycles later, before or after the reset reaches
+    // the ports. The ports may deliver until then, and LOOKUP_COUNT must count only what leaves
+    // after the reset.
+    task automatic reset_behind_stalled_ports(input int trial, input logic [NUM_PORTS-1:0] stalled, input int ready_delay,
+                                              input int width, input int held);
+      string what;
+      longint release_cycle;
+      longint dropped_before;
+      longint outputs_after;
+      int sent_after;
+      apb_result result;
+      int attempts;
+      what = $sformatf("core reset behind stalled ports %04b, trial %0d (%0d held, snp_out ready %0d cycles after the fall, %0d cycles wide)",
+                       stalled, trial, held, ready_delay, width);
+
+      // Stall and load
+      step();
+      out_ready_low = stalled;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (stalled[port]) begin
+          repeat (held) snoop_queue[port].push_back(new_snoop(port, random_line(), $urandom_range(NUM_AGENTS - 1)));
+        end
+      end
+      wait_cycles(held + IDLE_LATENCY + 8);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (stalled[port] && (snp_out_valid[port] !== 1'b1 || model.outstanding(port) != held)) begin
+          fail($sformatf("%s: port %0d holds %0d snoops with snp_out valid %b before the reset, not %0d", what, port,
+                         model.outstanding(port), snp_out_valid[port], held));
+        end
+      end
+      dropped_before = model.dropped_by_reset;
+
+      // Reset, with the stalled outputs released at the set edge
+      if (ready_delay == 0) begin
+        out_ready_low = '0;
+      end
+      assert_core_reset();
+      if (ready_delay != 0) begin
+        wait_cycles(ready_delay);
+        out_ready_low = '0;
+      end
+      wait_cycles(width - ready_delay);
+      release_core_reset(release_cycle);
+      wait_link_up(release_cycle);
+      if (model.dropped_by_reset == dropped_before) begin
+        fail($sformatf("%s: the reset found no snoop left in the stalled ports, so the trial judged nothing", what));
+      end
+
+      // Snoops after the reset
+      sent_after = 0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (stalled[port]) begin
+          repeat (3) snoop_queue[port].push_back(new_snoop(port, random_line(), $urandom_range(NUM_AGENTS - 1)));
+          sent_after += 3;
+        end
+      end
+      drain(200, what);
+      outputs_after = snoops_out_total - outputs_at_reset_end;
+      if (outputs_after != sent_after) begin
+        fail($sformatf("%s: %0d snoops left snp_out after the reset, but %0d were sent after it", what, outputs_after, sent_after));
+      end
+
+      // LOOKUP_COUNT, once the register link is up again
+      attempts = 0;
+      result.error = 1;
+      while (result.error) begin
+        apb_access(0, LOOKUP_COUNT_OFFSET, '0, result);
+        attempts++;
+        if (attempts > 30) begin
+          abort_run($sformatf("%s: APB accesses still answered with pslverr after 30 attempts", what));
+        end
+      end
+      if (longint'(result.data) != outputs_after) begin
+        fail($sformatf("%s: LOOKUP_COUNT reads %0d, but %0d snoops left snp_out after the reset", what, result.data, outputs_after));
+      end
+    endtask
+
+    // Every edge from the pin's fall to four cycles later for the rise of snp_out ready, each
+    // reset width from 5 to 15 cycles, and each port stalled alone and with the port opposite.
+    task automatic stalled_port_resets();
+      settle("before the resets behind stalled ports");
+      apb_quiet();
+      for (int trial = 0; trial < 20; trial++) begin
+        int port;
+        logic [NUM_PORTS-1:0] stalled;
+        port = (trial / 5) % NUM_PORTS;
+        stalled = NUM_PORTS'(1) << port;
+        if (trial % 2 == 1) begin
+          stalled |= NUM_PORTS'(1) << ((port + 2) % NUM_PORTS);
+        end
+        reset_behind_stalled_ports(trial, stalled, trial % 5, 5 + (7 * trial) % 11, 6 + trial % 4);
+      end
+    endtask
+
+    task automatic run_reset_stall();
+      start_up();
+      stalled_port_resets();
     endtask
 
     // TEST: APB RESET ALONE
@@ -3621,6 +3739,7 @@ module snoop_filter_tb;
       "idle": sequences.run_idle();
       "peak": sequences.run_peak();
       "core_reset": sequences.run_core_reset();
+      "reset_stall": sequences.run_reset_stall();
       "apb_reset": sequences.run_apb_reset();
       "backpressure": sequences.run_backpressure();
       "fill_storm": sequences.run_fill_storm();
