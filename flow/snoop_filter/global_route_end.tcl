@@ -1,8 +1,11 @@
 # SLEW SIZING
 # Drivers that repair_design leaves over the slew limit on long wires are sized up here, by the
 # slew that timing reads at their pins, with the repair's margin (flow/snoop_filter/size_for_slew.tcl);
-# drivers of the top's ports against a target 1.5 times lower, the measured shortfall of the
-# estimate on those wires.
+# drivers of the top's output ports against a target 4 times lower. The estimate reads those
+# drivers at least 1.48 times low (top_route_4), and the port's wire adds its own slew: on
+# sign-off's extraction of top_route_9 a BUFx3 read 255.6 ps at its output and 381.3 ps at the
+# south pin of apb_prdata[10], 171 um away across a partition row (runs/top_boundary_slew.rst),
+# so the pin meets the limit only behind a driver several times faster.
 # The limit is the cells' own (320 ps in every Liberty file of the platform). Global routing follows
 # the swaps and the legalised placement incrementally.
 source [file join [file dirname [info script]] size_for_slew.tcl]
@@ -76,7 +79,7 @@ if {$setup_before_split - $setup_after_split > 5.0 && $setup_after_split < $::en
 }
 
 global_route -start_incremental
-set resized [size_for_slew 0.32 $::env(SLEW_MARGIN) 3 1.5]
+set resized [size_for_slew 0.32 $::env(SLEW_MARGIN) 3 4.0]
 utl::info FLW 43 "Slew sizing resized [llength $resized] cells."
 detailed_placement
 route_placement_changes slew_sizing

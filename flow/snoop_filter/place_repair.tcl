@@ -6,6 +6,10 @@
 # signoff_top_revb_1; runs/top_slew.rst). The buffer belongs at the end of the crossing: it is moved
 # to the spine's edge, under its pin's column, ahead of the setup repair, and is legalised from
 # there. The long wire beyond it is then driven by the buffer, which the repairs size.
+# The port's net is then held (dont_touch), so that the buffer stays its only load. On top_route_9
+# the hold repair put a hold buffer on such a net, ahead of the input buffer, at the end of the
+# 156 um wire of upd2_data[21], and sign-off read 0.321 ns at its input (signoff_top_10); with the
+# net held, hold buffers go behind the input buffer.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set spine_bottom [$die yMin]
@@ -50,9 +54,10 @@ foreach bterm [$block getBTerms] {
     set y_new $spine_bottom
   }
   $buffer setLocation [expr {max([$die xMin], $x - $width / 2)}] $y_new
+  $net setDoNotTouch 1
   incr held
 }
-utl::info FLW 66 "Input buffers of $held north and south pins moved to the spine's edge."
+utl::info FLW 66 "Input buffers of $held north and south pins moved to the spine's edge, their port nets held."
 detailed_placement
 
 # SETUP REPAIR

@@ -14,10 +14,8 @@
 # caller legalises the placement. Returns the names of the resized instances.
 #
 # A driver whose net reaches a port of the top is judged against the target divided by
-# PORT_FACTOR, since global routing's estimate of those long port wires reads their slew low:
-# on top_route_4 it read the 12 APB read-data port buffers under the 0.256 ns target, and
-# sign-off's extraction read them at up to 0.378 ns, at least 1.48 times as much
-# (runs/top_slew.rst). Each port driver's reading is logged.
+# PORT_FACTOR, since global routing's estimate of those long port wires reads their slew low
+# (see the caller). Each port driver's reading is logged.
 
 proc ::slew_candidates {master} {
   if {![regexp {^([A-Za-z0-9]+)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> family size vt]} {
