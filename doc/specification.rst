@@ -606,8 +606,9 @@ Clocks, resets, scan and crossings
   the assertion takes effect two clock edges after the pin falls.
 - The core reset reaches the top's logic and each slice through registered stages of equal depth. The
   slice registers its ``core_rst_n`` once more before use, and the top keeps a copy of that last stage.
-  Snoop ready and ``upd_link_up`` are taken from the copy, so they stay low until the last stage in the
-  slices has released.
+  Snoop ready, ``upd_link_up``, the credits and the egress's output and skid valids follow the AND of the
+  synchronizer, the first stage and that copy, so they fall with the first stage and stay low until the
+  last stage in the slices has released.
 - ``upd_link_up`` also stays low for a guard time G after it falls, and the credits start G cycles after
   it rises (*Snoop filter interface*, section "Update link"). The paths to and from the agents take time,
   and without the guard a short reset could let an update sent before the agent saw the fall arrive after
