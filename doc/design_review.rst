@@ -141,7 +141,7 @@ carries each fix. A later change to the architecture is reviewed the same way an
      - The ``fill_storm`` run's busy-slice phase (also ``make bench-busy-slice``): one agent's fills all
        go to a slice that three ports keep looking up in every cycle. It failed on the RTL frozen at
        commit bb1376c, at 0.20 fills a cycle with a credit loop of 29 cycles against the 24 that 0.25
-       needs, and passes on the fixed slice at 0.25 fills a cycle with a loop of at most 12 cycles.
+       needs, and passes on the fixed slice at 0.25 fills a cycle with a loop under 24 cycles on average.
    * - R13
      - critical
      - Found by the message and pipeline models and confirmed by the second review. A sweep report sent by

@@ -190,9 +190,10 @@ Obligations of the SoC
 - ``core_clk`` runs during a core reset and ``apb_clk`` during an APB reset, since both resets are
   synchronized by flops without asynchronous reset. Each reset is held for at least the width given in
   *Snoop filter interface*, section "Resets", which asks more of the first core reset after power-up.
-- ``apb_clk`` is slower than ``core_clk``. The register crossing assumes that the core half sees every low
-  period of the link, which lasts at least two APB cycles, and clears its acknowledge within the next APB
-  cycle. The specified 10 ns and 889 ps leave a wide margin.
+- The ``apb_clk`` period is at least 1.7 times the ``core_clk`` period (1.5 ns against 889 ps). After an
+  APB reset the link can come up again two APB cycles after it fell, and by then the core half must have
+  cleared its acknowledge, which takes three core cycles and the delays of the synchronizer flops. The
+  specified 10 ns leaves a wide margin.
 - ``scan_en`` and ``test_mode`` are 0 in functional mode.
 
 The path limits make a reset of any length safe for the update ports:

@@ -392,7 +392,8 @@ ignored. The registers live in the ``core_clk`` domain and are reset by the core
      - RO
      - 0
      - [1:0] current epoch, [7:4] bit 4 + k is 1 when slice k has finished a sweep since the last
-       advance, [8] every slice has finished its first sweep since the core reset
+       advance (before the first advance after a core reset, its first sweep), [8] every slice has
+       finished its first sweep since the core reset
    * - 0x010
      - ``LOOKUP_COUNT``
      - RO
@@ -408,7 +409,7 @@ ignored. The registers live in the ``core_clk`` domain and are reset by the core
      - ``DROP_COUNT``
      - RO
      - 0
-     - clean-miss inserts dropped, wrapping, at most one per slice per cycle
+     - cycles in which a slice dropped one or more clean-miss inserts, counted once per slice, wrapping
    * - 0x01C
      - ``EPOCH_COUNT``
      - RO
@@ -483,14 +484,17 @@ For a reset of at least the width given above:
 
 - While the APB half is out of reset and the link is down, every access completes at once with
   ``apb_pready`` at 1, ``apb_pslverr`` at 1 and ``apb_prdata`` at 0, and has no effect. The link is down
-  during a core reset and until the core half's return has been seen in the APB domain, and for a few APB
-  cycles after an APB reset.
+  during a core reset and for at most 8 APB cycles after its release, and for at most 5 APB cycles after
+  an APB reset's release.
 - An access that starts while the APB reset's release is pending waits with ``apb_pready`` at 0.
 - No access issued before a reset is performed after it. An access in progress when a reset takes effect
   is performed before the reset reaches the logic, or not at all.
 - An access answered with an error changes no register. It was either not performed, or performed just
   before a core reset that returned every register to its reset value.
 - The first access after the link is up returns its own data or performs its own write.
+
+Filtering needs only ``core_clk``. While ``apb_clk`` is stopped, no register access starts, ``CTRL`` and
+``EPOCH_INTERVAL`` keep their values, and the counters go on counting.
 
 Concurrent requests
 -------------------
@@ -511,7 +515,8 @@ Concurrent requests
      - They go to different tables and do not interact.
    * - an insert that arrives at a full queue
      - The insert is dropped when only the places kept for invalidates are free, and ``DROP_COUNT``
-       counts it. Its credit returns as usual. A fill is never dropped.
+       counts one for the slice in that cycle, however many of its tables drop. Its credit returns as
+       usual. A fill is never dropped.
    * - snoops from two or more ports for one slice
      - A round-robin arbiter per slice launches one a cycle. The order between ports is free, and the
        order within a port is kept at ``snp_out``.

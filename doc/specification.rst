@@ -489,10 +489,11 @@ Epochs and scrubbing
 
 The epoch is a 2-bit count, and a way hits only when its epoch equals the current or the previous value.
 The epoch controller advances the epoch when EPOCH_INTERVAL cycles have passed since the last advance and
-every slice has reported a full sweep that began after the last advance. The new value reaches the four
-slices and the update tagger through pipelines of equal depth, so all of them change in the same cycle.
-A slice may send a report just before it sees an advance, and that report reaches the controller after
-the advance. The controller therefore ignores sweep reports for the round trip after each advance (five
+every slice has reported a full sweep that began after the last advance. After a core reset the interval
+counts from the reset, and the first sweep counts as a sweep after the last advance. The new value reaches
+the four slices and the update tagger through pipelines of equal depth, so all of them change in the same
+cycle. A slice may send a report just before it sees an advance, and that report reaches the controller
+after the advance. The controller therefore ignores sweep reports for the round trip after each advance (five
 cycles, three stages to the scrubber and two back). Counted, such a stale report could let two advances
 pass without a sweep that began after the first.
 
@@ -600,7 +601,9 @@ Clocks, resets, scan and crossings
 - Register accesses cross from ``apb_clk`` to ``core_clk`` by a request toggle and back by an acknowledge
   toggle, each through a two-flop synchronizer (``sf_sync_2ff``). Address, write data and direction stay
   stable while a request is outstanding, and the core holds the read data until the acknowledge is seen.
-  We assume ``apb_clk`` is the slower clock, so the core half sees every change of the APB half.
+  The ``apb_clk`` period must exceed the ``core_clk`` period by the factor given in *Snoop filter
+  integration notes*, section "Obligations of the SoC", so the core half sees every change of the APB
+  half.
 - Each reset is synchronized in its own domain by two flops (``sf_reset_sync``) and used as a synchronous
   reset. ASAP7's scan flops have no asynchronous reset, so ``core_clk`` must run during a core reset, and
   the assertion takes effect two clock edges after the pin falls.
