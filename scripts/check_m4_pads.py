@@ -5,8 +5,9 @@ Usage: python3 scripts/check_m4_pads.py VIOLATIONS.txt TOP.def SLICE.def SRAM.le
 The kit ships the table SRAM as LEF only. The top's DRC does not draw the supply pins of the SRAMs
 inside a partition, so each M4 via pad that the partition's grid lands on them reads as a lone
 shape there, with edges 96 nm long (M4.W.3), while the partition's own DRC draws the pins and finds
-none. This check places every SRAM supply pin in the top's frame and passes when each marker's
-edge lies on one of them; a marker anywhere else fails it.
+none. This check places every SRAM supply pin in the top's frame and passes when every marker of
+the violations file is an M4.W.3 marker whose edge lies on one of them. A marker of any other rule,
+or an M4.W.3 marker anywhere else, fails it.
 """
 
 import re
@@ -84,6 +85,7 @@ def main():
                 bars.append(place(local, px, py, *slice_size, porient))
 
     markers = []
+    other_rules = []
     with open(violations_path) as handle:
         for line in handle:
             fields = line.split()
@@ -91,6 +93,8 @@ def main():
                 sys.exit(f"{violations_path}: unreadable line {line!r}")
             if fields[0] == "M4.W.3":
                 markers.append(tuple(float(value) for value in fields[1:]))
+            else:
+                other_rules.append(line.strip())
 
     tolerance = 0.0005
     elsewhere = []
@@ -106,8 +110,11 @@ def main():
           f"{len(partitions)} partitions, {len(markers) - len(elsewhere)} on them")
     for marker in elsewhere[:20]:
         print("  not on an SRAM supply pin: %.3f %.3f %.3f %.3f" % marker)
-    if elsewhere:
-        print(f"M4 PAD CHECK FAILED: {len(elsewhere)} markers elsewhere")
+    print(f"{len(other_rules)} markers of other rules")
+    for line in other_rules[:20]:
+        print(f"  other rule: {line}")
+    if elsewhere or other_rules:
+        print(f"M4 PAD CHECK FAILED: {len(elsewhere)} M4.W.3 markers elsewhere, {len(other_rules)} markers of other rules")
         sys.exit(1)
     print("M4 PAD CHECK PASSED")
 
