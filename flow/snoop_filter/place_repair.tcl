@@ -10,6 +10,11 @@
 # the hold repair put a hold buffer on such a net, ahead of the input buffer, at the end of the
 # 156 um wire of upd2_data[21], and sign-off read 0.321 ns at its input (signoff_top_10); with the
 # net held, hold buffers go behind the input buffer.
+# The wire's end also sees the buffer's own input: repair_design had made some of these buffers
+# BUFx12f and BUFx16f, and on top_route_10 sign-off's extraction read 0.341 ns at the input of one
+# (wire7780/A, upd4_data[6]) where the BUFx2 buffers of such wires read up to 0.306 ns. Each held
+# buffer is therefore a BUFx2 of its threshold flavour, and is held too; the repairs buffer its
+# output net where needed.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set spine_bottom [$die yMin]
@@ -28,6 +33,7 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 set held 0
+set resized 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} { continue }
   set net [$bterm getNet]
@@ -45,6 +51,12 @@ foreach bterm [$block getBTerms] {
       || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
     continue
   }
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> flavour
+  set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+  if {[$buffer getMaster] ne $small} {
+    $buffer swapMaster $small
+    incr resized
+  }
   lassign [$bterm getFirstPinLocation] found x y
   set height [[$buffer getMaster] getHeight]
   set width [[$buffer getMaster] getWidth]
@@ -55,9 +67,10 @@ foreach bterm [$block getBTerms] {
   }
   $buffer setLocation [expr {max([$die xMin], $x - $width / 2)}] $y_new
   $net setDoNotTouch 1
+  $buffer setDoNotTouch 1
   incr held
 }
-utl::info FLW 66 "Input buffers of $held north and south pins moved to the spine's edge, their port nets held."
+utl::info FLW 66 "Input buffers of $held north and south pins moved to the spine's edge and held with their port nets, $resized of them made BUFx2."
 detailed_placement
 
 # SETUP REPAIR
