@@ -126,12 +126,13 @@ check-ir-spread:
 
 # M4 PADS ON THE PARTITIONS' SRAMS
 # The top's DRC does not draw the supply pins of the SRAMs inside a partition, so the partition's via
-# pads on them read as lone M4 shapes (M4.W.3). Every such marker must lie on one of those pins.
+# pads on them read as lone M4 shapes (M4.W.3). Every such marker must lie on one of those pins, and
+# sign-off must judge no marker of another rule.
 CHECK_M4_MARKERS ?= $(dir $(CHECK_TOP_SIGNOFF))drc/violations.txt
 
 check-m4-pads:
 	python3 scripts/check_m4_pads.py $(CHECK_M4_MARKERS) $(TOP_FINAL_RESULTS)/6_final.def \
-		$(SLICE_RESULTS)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+		$(SLICE_RESULTS)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(CHECK_TOP_SIGNOFF)
 
 # BUSY-SLICE FILLS
 # The bench's fill_storm run alone, whose last phase sends one agent's fills all to a slice that

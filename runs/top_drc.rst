@@ -77,9 +77,12 @@ partition's own DRC draws. The pending row says so,
 with a reason that starts with "tool:". Our own check, ``scripts/check_m4_pads.py`` (``make
 check-m4-pads``), places every supply pin of the 32 table SRAMs in the top's frame and passes only when
 each M4.W.3 marker of the top's DRC lies on one of them. On signoff_top_2 all 3,109 lie on them; a
-marker put in the spine (``tests/cases/m4_pad_marker_in_spine.txt``) fails it. A marker of any other
-rule fails it too: with one M4.W.3 marker on a supply bar and an M2.S.1 and a V1.EN.1 marker in the
-spine (``tests/cases/m4_pad_other_rules.txt``, against the partitions' places in the Rev A top of
-commit 902fd7a) it reports ``M4 PAD CHECK FAILED: 0 M4.W.3 markers elsewhere, 2 markers of other
-rules``, where it used to read only the M4.W.3 lines and passed. The pending rows of the tops' DRC
-name the one item they cover, ``rule/M4.W.3``.
+marker put in the spine (``tests/cases/m4_pad_marker_in_spine.txt``) fails it. The check also reads sign-off's report, whose drc items name the rules that it judges (markers of
+the 18 rules that stock blocks break too stand in the violations file as well, and are not judged).
+A judged marker of any other rule fails it: with one M4.W.3 marker on a supply bar and an M2.S.1 and
+a V1.EN.1 marker in the spine (``tests/cases/m4_pad_other_rules.txt``, with a report that judges
+those rules, ``tests/cases/m4_pad_other_rules_report.json``, against the partitions' places in
+top_route_10) it reports ``M4 PAD CHECK FAILED: 0 M4.W.3 markers elsewhere, 2 markers of other judged
+rules``, where it used to read only the M4.W.3 lines and passed. On signoff_top_11 (top_route_10) it
+finds all 3,109 M4.W.3 markers on the bars, no other judged marker, and 124,422 markers of the stock
+rules. The pending rows of the tops' DRC name the one item they cover, ``rule/M4.W.3``.

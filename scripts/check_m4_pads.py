@@ -1,15 +1,18 @@
 """Check that every M4.W.3 marker of the top's DRC lies on a supply pin of an SRAM inside a partition.
 
-Usage: python3 scripts/check_m4_pads.py VIOLATIONS.txt TOP.def SLICE.def SRAM.lef
+Usage: python3 scripts/check_m4_pads.py VIOLATIONS.txt TOP.def SLICE.def SRAM.lef REPORT.json
 
 The kit ships the table SRAM as LEF only. The top's DRC does not draw the supply pins of the SRAMs
 inside a partition, so each M4 via pad that the partition's grid lands on them reads as a lone
 shape there, with edges 96 nm long (M4.W.3), while the partition's own DRC draws the pins and finds
-none. This check places every SRAM supply pin in the top's frame and passes when every marker of
-the violations file is an M4.W.3 marker whose edge lies on one of them. A marker of any other rule,
-or an M4.W.3 marker anywhere else, fails it.
+none. This check places every SRAM supply pin in the top's frame and passes when every marker that
+sign-off judges is an M4.W.3 marker whose edge lies on one of them. Sign-off's report gives the
+judged rules (its drc items rule/NAME); markers of the rules that stock blocks break too are counted
+and not judged, as sign-off does. A judged marker of any other rule, an M4.W.3 marker anywhere
+else, or a failing drc item that is not a rule fails it.
 """
 
+import json
 import re
 import sys
 
@@ -64,10 +67,27 @@ def place(rect, x0, y0, width, height, orient):
     return (x0 + x1, y0 + y1, x0 + x2, y0 + y2)
 
 
+def read_judged_rules(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    items = report.get("checks", {}).get("drc", {}).get("items")
+    if not items:
+        sys.exit(f"{path}: no drc items")
+    judged = set()
+    failing = []
+    for item in items:
+        if item["name"].startswith("rule/"):
+            judged.add(item["name"][len("rule/"):])
+        elif item["status"] != "pass":
+            failing.append(item["name"])
+    return judged, failing
+
+
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         sys.exit(__doc__)
-    violations_path, top_def, slice_def, sram_lef = sys.argv[1:]
+    violations_path, top_def, slice_def, sram_lef, report_path = sys.argv[1:]
+    judged, failing_items = read_judged_rules(report_path)
     sram, sram_size, pins = read_supply_pins(sram_lef)
     top_cells, _ = read_def(top_def)
     slice_cells, slice_size = read_def(slice_def)
@@ -86,12 +106,15 @@ def main():
 
     markers = []
     other_rules = []
+    not_judged = 0
     with open(violations_path) as handle:
         for line in handle:
             fields = line.split()
             if len(fields) != 5:
                 sys.exit(f"{violations_path}: unreadable line {line!r}")
-            if fields[0] == "M4.W.3":
+            if fields[0] not in judged:
+                not_judged += 1
+            elif fields[0] == "M4.W.3":
                 markers.append(tuple(float(value) for value in fields[1:]))
             else:
                 other_rules.append(line.strip())
@@ -110,11 +133,14 @@ def main():
           f"{len(partitions)} partitions, {len(markers) - len(elsewhere)} on them")
     for marker in elsewhere[:20]:
         print("  not on an SRAM supply pin: %.3f %.3f %.3f %.3f" % marker)
-    print(f"{len(other_rules)} markers of other rules")
+    print(f"{len(other_rules)} markers of other judged rules; {not_judged} markers of rules that sign-off does not judge")
     for line in other_rules[:20]:
         print(f"  other rule: {line}")
-    if elsewhere or other_rules:
-        print(f"M4 PAD CHECK FAILED: {len(elsewhere)} M4.W.3 markers elsewhere, {len(other_rules)} markers of other rules")
+    for name in failing_items:
+        print(f"  failing drc item: {name}")
+    if elsewhere or other_rules or failing_items:
+        print(f"M4 PAD CHECK FAILED: {len(elsewhere)} M4.W.3 markers elsewhere, {len(other_rules)} markers of other "
+              f"judged rules, {len(failing_items)} other failing drc items")
         sys.exit(1)
     print("M4 PAD CHECK PASSED")
 
