@@ -147,23 +147,20 @@ faces rows:
      - 1.89%
      - estimate of our own (``make check-ir-spread REVISION=b``)
 
-The later tops read the same: top_route_7, top_route_8 and top_route_9 (signoff_top_8, signoff_top_9,
-signoff_top_10) 2.59% and 2.35% by sign-off, 1.58% (top_route_9: 1.65%) and 1.98% tiled; top_revb_4 and top_revb_5 (signoff_top_revb_3, signoff_top_revb_4) 1.85% and 2.11% by sign-off, 1.36% and 1.89% tiled. Rev B's
+The later tops read the same: top_route_7 to top_route_10 (signoff_top_8 to signoff_top_11) 2.59% and
+2.35% by sign-off, 1.58% to 1.65% (top_route_10: 1.61%) and 1.98% tiled; top_revb_4 and top_revb_5 (signoff_top_revb_3, signoff_top_revb_4) 1.85% and 2.11% by sign-off, 1.36% and 1.89% tiled. Rev B's
 top misses its 1.4% on VSS by our estimate and on both rails by sign-off's. Every figure in
 these tables rests on the typical-only SRAM views and on the assumed bumps, and is an estimate in that
 sense.
 
 The partition was closed with its inputs driven by a ``BUFx4`` at its pins. In the block, the top's
-flow holds the slew at every partition pin to the kit's 320 ps limit (on top_route_9's global routing
-estimate, 202.8 ps at most); before that limit, the update lines reached the partitions' pins with up
-to 0.66 ns at SS (top_route_8, top_revb_5). Flat timing across both levels includes these slews and
-holds every pin to 320 ps; the partition's own sign-off does not see them. Rev B's delivered top
-(top_revb_5) predates the limit, and its partition pins keep the slow edges.
+flow holds the slew at every partition pin to the kit's 320 ps limit; flat timing across both levels
+includes these slews and holds every pin to 320 ps (top_route_10: no partition pin over), while the
+partition's own sign-off does not see them.
 
-The block's output ports are loaded with 10 fF at sign-off. At SS, 12 APB and scan outputs of
-top_route_9 reach their pins with 356 to 418 ps of slew (flat timing on sign-off's extraction), over
-the 320 ps that the block holds inside; sign-off does not judge port slew. The SoC's receiving
-registers at those pins should allow for it.
+The block's output ports are loaded with 10 fF at sign-off. Their drivers are sized for the wire to
+the pin, and at SS every output port of top_route_10 reaches its pin within the 320 ps that the block
+holds inside (flat timing on sign-off's extraction).
 
 Port drivers and loads
 ----------------------
@@ -214,14 +211,10 @@ the right-hand partitions move 11.84 um west and the spine loses its east end. W
 keep their position and layer, and the east pins move to the new east edge in the same order. The M7
 reservation covers the new outline. RTL, netlist, constraints and targets are the same as in Rev A.
 
-What was run on Rev B: the partition's flow to GDS and its sign-off (SIGNOFF PASS, signoff_slice_revb_3);
-the top's flow to GDS (top_revb_5, the flow of commit d3779f5), the threshold swap on it (two ``INVx3``
-from RVT to LVT) and its sign-off (signoff_top_revb_6, SIGNOFF OPEN: setup +23.2 ps and hold +4.7 ps
-met, slew met, and the two sign-off limits on IR and DRC that also stand for Rev A); our checks of scan
-shift, four-state reset, SLVT share, channels, M7 reservation in the layout and the delivered abstract,
-the partitions' clock balance, flat timing's setup and hold at SS and FF in both modes, and the pin
-comparison (all pass); flat timing's slew (211 pins over 320 ps at SS, mostly inside the partitions,
-since top_revb_5 predates the limit at the partition pins), the top's register skew (98.4 ps at SS
-against our 80 ps) and the IR sum (2.09% and 2.33%), which miss. The present flow's Rev B top reached
-global routing only (top_revb_6). The hand-off views of Rev B were written from top_revb_5 after its
-swap, which is not signed off.
+What was run on Rev B of the present RTL: the partition's flow to GDS and its sign-off (SIGNOFF PASS,
+signoff_slice_revb_4 on slice_revb_6), and the top's flow through global routing (top_revb_7, no
+overflow). The top's detailed routing had not ended when these notes were written, so no Rev B top of
+the present RTL has been judged. Rev B's earlier top (top_revb_5, judged by signoff_top_revb_6 with
+the IR and DRC sign-off limits open as for Rev A) carries the RTL before the egress's reset change
+(*Snoop filter specification*, section "Clocks, resets, scan and crossings"), and its hand-off views,
+written from it, are not those of the present design.

@@ -201,3 +201,8 @@ lines). The report's head, and the first east pins::
     upd6_data[4]        M6       east    295.872  183.760  M6       east    272.192  183.760  moved   same   same
     upd6_data[6]        M6       east    295.872  183.888  M6       east    272.192  183.888  moved   same   same
     upd6_data[8]        M6       east    295.872  184.016  M6       east    272.192  184.016  moved   same   same
+
+After commit b52714f changed the top's egress reset, Rev B's top was run again from synthesis
+(top_revb_7, global routing without overflow, setup +55.1 ps and hold +10.0 ps under the estimate);
+its detailed routing had not ended when this was written. top_revb_5 and its sign-off above carry
+the earlier RTL (``runs/top_reset_egress.rst``).

@@ -140,3 +140,13 @@ own_checks_s12_a,2026-12-26,1aca901,snoop_filter,"own checks on top_route_9 afte
 own_checks_s12_b,2026-12-26,6e65881,snoop_filter,"own checks on top_revb_5 after its swap and signoff_top_revb_6: scan shift, four-state, utilization, channels, SLVT, M7, partitions' registers, M4 pads and cell counts pass; top skew 98.4 ps, IR sum 2.09%/2.33%, tiled VSS 1.89% miss; flat timing met setup +25.7 ps and hold +11.9 ps (SS) and +4.7 ps (FF) but fails on slew: 211 pins at SS (mostly inside the partitions), 43 at FF",48,45420,25.7,0,4.7,,,,,top_boundary_slew.rst
 release_filter_slice,2026-12-26,0af38c7,filter_slice,"signoff run --release on slice_route_5 (Rev A partition): SIGNOFF PASS under the release bars, 29 checks pass; mutants 27 of 30 and 18 of 20 (the extra slice bench does not count at a release)",48,25030,,,,,,,,mutants.rst
 release_filter_slice_revb,2026-12-26,0af38c7,filter_slice,"signoff run --release on slice_revb_5 (Rev B partition): SIGNOFF PASS under the release bars, 29 checks pass; mutants 27 of 30 and 18 of 20",48,25030,,,,,,,,rev_b.rst
+slice_route_6,2026-12-26,e405520,filter_slice,"GDS and views of Rev A's partition built again from unchanged sources in an empty build cache (12 threads, beside slice_revb_6); its sign-off figures equal slice_route_5's",48,25030,,,,0,0,,,top_reset_egress.rst
+slice_revb_6,2026-12-26,e405520,filter_slice,"GDS and views of Rev B's partition built again from unchanged sources (its detailed routing held while slice_route_6's ran); its sign-off figures equal slice_revb_5's",48,25030,,,,0,0,,,top_reset_egress.rst
+signoff_slice_9,2026-12-26,902fd7a,filter_slice,"sign-off of slice_route_6 with the top's bench of b52714f: SIGNOFF PASS, 29 checks; setup +23.1 ps, hold +3.0 ps, IR 0.52%/0.46%, mutants 28 of 30 and 19 of 20",48,25030,23.1,0,3.0,0,0,,,top_reset_egress.rst
+signoff_slice_revb_4,2026-12-26,902fd7a,filter_slice,"sign-off of slice_revb_6: SIGNOFF PASS, 29 checks; setup +20.4 ps, hold +5.7 ps, IR 0.25%/0.22%, mutants 28 of 30 and 19 of 20",48,25030,20.4,0,5.7,0,0,,,top_reset_egress.rst
+top_route_10_grt,2026-12-26,902fd7a,snoop_filter,"Rev A global routing with the egress reset of b52714f and the port changes of 8d54fe6: no overflow; 262 input port nets held behind their buffers; slew sizing grew 467 output port drivers from BUFx2, 228 to BUFx3 and 51 to BUFx8 (worst 0.247 to 0.063 ns on the estimate); setup +51.29 ps and hold +10.01 ps after one hold round",48,45527,51.29,,10.01,0,,,,top_reset_egress.rst
+top_revb_7_grt,2026-12-26,902fd7a,snoop_filter,"Rev B global routing of the same flow: no overflow; 468 output port drivers grown; setup +55.13 ps, hold +10.00 ps after three rounds (update inputs +13.11 ps)",48,45527,55.13,,10.00,0,,,,top_reset_egress.rst
+top_route_10,2026-12-26,902fd7a,snoop_filter,"GDS of Rev A with the egress reset of b52714f and the port changes of 8d54fe6: detailed routing clean, 2 h 0 min at 14 threads, 24.9 GB peak (29,031 markers after the first pass); the threshold swap found no cell driver to swap (two pins over 320 ps, both at port-driven input buffers)",48,45521,28.2,0,5.9,0,3109,8680.4,,top_reset_egress.rst
+signoff_top_11,2026-12-26,5aa4543,snoop_filter,"sign-off of top_route_10 (variant swap, unchanged from base) with --record and the keyed pending rows: SIGNOFF OPEN, 26 checks pass; open only pending items: slew/func/SS and slew/shift/SS (wire7780/A 0.341 ns, wire7784/A 0.339 ns), drop/VDD and drop/VSS (2.59%, 2.35%), rule/M4.W.3 (3109); setup +28.2 ps, hold +5.9 ps, clock-pin slew 43.4 ps, mutants 29 of 30 and 19 of 20, coverage 99.7% and 99.2%, 259.5 mW; 35 min at 8 jobs",48,45521,28.2,0,5.9,0,3109,8680.4,,top_reset_egress.rst
+own_checks_s13_a,2026-12-26,4e9ac95,snoop_filter,"own checks on top_route_10 after signoff_top_11: four-state, utilization, channels, SLVT (6.23% top, 18.54% block), cell counts (45,521), M7 (64.5% free; abstract 37.7%), partitions' registers (-15.1 to +7.3 ps SS, +1.5 to +16.5 ps FF), scan shift and M4 pads pass; slice skew 64.0 ps and top skew 111.0 ps at SS (latest registers in gated result-table entries), tiled IR 1.61%/1.98%, IR sum 3.105%/2.814% and flat timing's slew (2 pins at SS; setup +23.1 ps, hold +10.5 ps SS and +3.0 ps FF, no output port over) fail",48,45521,23.1,0,3.0,,,,,top_reset_egress.rst
+ci_s13,2026-12-26,58d6fe2,snoop_filter,"CI (.ci/run) in a fresh clone with an empty HOME at the lowest priority beside top_route_10's detailed routing: passes in 49 min 41 s; top mutants 29 of 30 and 19 of 20 with the new reset test",48,45521,,,,,,,,top_reset_egress.rst

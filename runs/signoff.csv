@@ -74,19 +74,19 @@ snoop_filter,bench_snoops_per_cycle,3
 snoop_filter,bench_update_backlog_max,0
 snoop_filter,bench_updates_per_cycle,2
 snoop_filter,bench_workload_mean_latency_cycles,10.23
-snoop_filter,cell_area_um2,8690.85
+snoop_filter,cell_area_um2,8680.41
 snoop_filter,core_area_um2,107253
 snoop_filter,die_area_um2,110183
 snoop_filter,excepted_endpoints,384
 snoop_filter,exceptions,20
-snoop_filter,hold_slack_ns,0.004624
+snoop_filter,hold_slack_ns,0.005861
 snoop_filter,max_delays_ns,10.889
 snoop_filter,period_ns,0.889
-snoop_filter,power_mw,259.397
-snoop_filter,setup_slack_ns,0.013908
-snoop_filter,synth_cells,45420
+snoop_filter,power_mw,259.469
+snoop_filter,setup_slack_ns,0.028218
+snoop_filter,synth_cells,45521
 snoop_filter,timed_endpoints,49564
-snoop_filter,wire_length_um,542808
+snoop_filter,wire_length_um,540225
 snoop_filter_revb,bench_backpressure_recovery_cycles,18
 snoop_filter_revb,bench_busy_slice_fill_loop_max_cycles,12
 snoop_filter_revb,bench_busy_slice_fills_per_cycle,0.25
