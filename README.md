@@ -49,8 +49,9 @@ of b52714f, whose egress now clears its valids with the first reset stage, and t
   +10.0 ps under the estimate). Its detailed routing started after Rev A's and had not ended when
   these records were written, so it is not judged. Rev B's earlier top (top_revb_5, judged by
   signoff_top_revb_6) carries the RTL before commit b52714f (`runs/rev_b.rst`).
-- Hand-off views are written by `make handoff` from the routed tops. None were written from this
-  rebuild, since Rev B's top is not routed.
+- Hand-off views of Rev A stand under `build/handoff/rev_a/`, written by `make handoff`'s steps
+  (`slice-handoff top-handoff REVISION=a`) from slice_route_6 and top_route_10, which is not signed
+  off. Rev B's and the pin comparison wait for Rev B's routed top.
 
 The table's figures come from these runs. Our own checks ran on top_route_10 after signoff_top_11.
 
