@@ -1146,8 +1146,7 @@ module snoop_filter_tb;
     endtask
 
     // Reads until the answer has no pslverr, as the first access after a reset may be refused.
-    task automatic apb_expect_after_reset(input logic [11:0] address, input logic [31:0] expected, input string what);
-      apb_result result;
+    task automatic apb_read_after_reset(input logic [11:0] address, input string what, output apb_result result);
       int attempts;
       attempts = 0;
       result.error = 1;
@@ -1158,6 +1157,11 @@ module snoop_filter_tb;
           abort_run($sformatf("%s: APB accesses still answered with pslverr after 30 attempts", what));
         end
       end
+    endtask
+
+    task automatic apb_expect_after_reset(input logic [11:0] address, input logic [31:0] expected, input string what);
+      apb_result result;
+      apb_read_after_reset(address, what, result);
       if (result.data !== expected) begin
         fail($sformatf("%s: first good read of %03h gives %08h, expected %08h", what, address, result.data, expected));
       end
@@ -2219,7 +2223,6 @@ module snoop_filter_tb;
       longint outputs_after;
       int sent_after;
       apb_result result;
-      int attempts;
       what = $sformatf("core reset behind stalled ports %04b, trial %0d (%0d held, snp_out ready %0d cycles after the fall, %0d cycles wide)",
                        stalled, trial, held, ready_delay, width);
 
@@ -2271,15 +2274,7 @@ module snoop_filter_tb;
       end
 
       // LOOKUP_COUNT, once the register link is up again
-      attempts = 0;
-      result.error = 1;
-      while (result.error) begin
-        apb_access(0, LOOKUP_COUNT_OFFSET, '0, result);
-        attempts++;
-        if (attempts > 30) begin
-          abort_run($sformatf("%s: APB accesses still answered with pslverr after 30 attempts", what));
-        end
-      end
+      apb_read_after_reset(LOOKUP_COUNT_OFFSET, what, result);
       if (longint'(result.data) != outputs_after) begin
         fail($sformatf("%s: LOOKUP_COUNT reads %0d, but %0d snoops left snp_out after the reset", what, result.data, outputs_after));
       end
