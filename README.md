@@ -149,7 +149,8 @@ The table's figures come from these runs. Our own checks ran on top_route_10 aft
 
 CI (`make test`) passed in a fresh clone with an empty HOME at commit 58d6fe2 (50 minutes at the
 lowest priority beside a top's detailed routing). The commits after it changed the M4 pad check, the
-top's placement script, the records and this file.
+top's placement script, one task of the bench (whose bench group passes, `--only lock,design,bench`),
+the records and this file.
 
 ### RTL freeze
 
