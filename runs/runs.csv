@@ -150,3 +150,4 @@ top_route_10,2026-12-26,902fd7a,snoop_filter,"GDS of Rev A with the egress reset
 signoff_top_11,2026-12-26,5aa4543,snoop_filter,"sign-off of top_route_10 (variant swap, unchanged from base) with --record and the keyed pending rows: SIGNOFF OPEN, 26 checks pass; open only pending items: slew/func/SS and slew/shift/SS (wire7780/A 0.341 ns, wire7784/A 0.339 ns), drop/VDD and drop/VSS (2.59%, 2.35%), rule/M4.W.3 (3109); setup +28.2 ps, hold +5.9 ps, clock-pin slew 43.4 ps, mutants 29 of 30 and 19 of 20, coverage 99.7% and 99.2%, 259.5 mW; 35 min at 8 jobs",48,45521,28.2,0,5.9,0,3109,8680.4,,top_reset_egress.rst
 own_checks_s13_a,2026-12-26,4e9ac95,snoop_filter,"own checks on top_route_10 after signoff_top_11: four-state, utilization, channels, SLVT (6.23% top, 18.54% block), cell counts (45,521), M7 (64.5% free; abstract 37.7%), partitions' registers (-15.1 to +7.3 ps SS, +1.5 to +16.5 ps FF), scan shift and M4 pads pass; slice skew 64.0 ps and top skew 111.0 ps at SS (latest registers in gated result-table entries), tiled IR 1.61%/1.98%, IR sum 3.105%/2.814% and flat timing's slew (2 pins at SS; setup +23.1 ps, hold +10.5 ps SS and +3.0 ps FF, no output port over) fail",48,45521,23.1,0,3.0,,,,,top_reset_egress.rst
 ci_s13,2026-12-26,58d6fe2,snoop_filter,"CI (.ci/run) in a fresh clone with an empty HOME at the lowest priority beside top_route_10's detailed routing: passes in 49 min 41 s; top mutants 29 of 30 and 19 of 20 with the new reset test",48,45521,,,,,,,,top_reset_egress.rst
+probe_held_buffers,2026-12-26,5aa4543,snoop_filter,"Rev A from placement to global routing with the held BUFx2 input buffers of 5aa4543, in a scratch build at 4 threads: 20 of 262 held buffers made BUFx2 and still BUFx2 after global routing; no overflow; setup +55.36 ps and hold +10.03 ps under the estimate after two hold rounds (top_route_10: +51.29 ps, +10.01 ps); not routed",48,45521,55.36,,10.03,0,,,,top_reset_egress.rst

@@ -96,8 +96,11 @@ repair_design had made them ``BUFx16f`` and ``BUFx12f`` before placement moved t
 edge, and their input capacitance slows the end of the 156 um south wires of ``upd4_data[6]`` and
 ``upd4_data[1]``, while the ``BUFx2`` buffers of such wires read up to 0.306 ns. The swap stage found
 no cell driver to swap, since a port drives those wires. Commit 5aa4543 makes every held input buffer
-a ``BUFx2`` and holds it; on top_route_10's placement that changes 20 of the 262. It was not run
-through a layout in this session.
+a ``BUFx2`` and holds it. A probe of Rev A from placement to global routing with it, at 4 threads in
+a scratch build (probe_held_buffers), made 20 of the 262 ``BUFx2``, kept them so through the clock
+tree and global routing, and ended without overflow at +55.4 ps setup and +10.0 ps hold under the
+estimate (top_route_10: +51.3 ps and +10.0 ps). It was not routed, so the pins' slew on sign-off's
+extraction is not known yet.
 
 The top's register skew grew from 77.3 to 111.0 ps at SS. The latest registers are those of gated
 result-table entries (``g_port[2].g_entry[25]`` and ``[27]`` at 559 ps, ``g_port[0].g_entry[20]`` at

@@ -37,8 +37,9 @@ of b52714f, whose egress now clears its valids with the first reset stage, and t
   - Two slew pins at SS, 0.341 ns at `wire7780/A` and 0.339 ns at `wire7784/A`. They are the input
     buffers of the south update pins `upd4_data[6]` and `[1]` at the end of their 156 um port wires,
     which repair_design had made `BUFx16f` and `BUFx12f`; the `BUFx2` input buffers of such wires
-    read up to 0.306 ns. The flow of commit 5aa4543 keeps those buffers at `BUFx2` and holds them. It
-    has not been run through a layout yet.
+    read up to 0.306 ns. The flow of commit 5aa4543 keeps those buffers at `BUFx2` and holds them; a probe
+    of it through global routing (probe_held_buffers) kept them so with setup and hold met under the
+    estimate, but it has not been routed.
   - Static drop (tool rows): 2.59% on VDD and 2.35% on VSS at one partition's node, since sign-off
     loads each partition at one node. Our tiled solve (`make check-ir-spread`) reads 1.61% and 1.98%,
     which miss the 1.4% as well.
@@ -114,7 +115,7 @@ The table's figures come from these runs. Our own checks ran on top_route_10 aft
 ### Open
 
 - Rev A top (top_route_10, signoff_top_11), each in `signoff/pending`: the two slew pins at the held
-  input buffers (fix in the flow of commit 5aa4543, not yet run through a layout), the IR tool rows and
+  input buffers (fix in the flow of commit 5aa4543, probed through global routing, not routed), the IR tool rows and
   the DRC tool row, as above. Flat timing fails on the same two pins.
 - Rev B top: top_revb_7 was not routed to the end in this session and is not judged; nothing of the
   present RTL has been judged at Rev B's top.
