@@ -17,7 +17,7 @@ Rev B's earlier top (top_revb_5, RTL before commit b52714f).
 ## Status
 
 The block is not signed off. Both partitions give SIGNOFF PASS. The Rev A top gives SIGNOFF OPEN: every
-failing item is listed in `signoff/pending`, keyed to its item, and two of the three are limits of the
+failing item is listed in `signoff/pending`, keyed to its item, and two of the three open checks are limits of the
 sign-off command (rows whose reason starts with "tool:"). The Rev B top of the present RTL has not been
 judged.
 
