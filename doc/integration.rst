@@ -211,10 +211,12 @@ the right-hand partitions move 11.84 um west and the spine loses its east end. W
 keep their position and layer, and the east pins move to the new east edge in the same order. The M7
 reservation covers the new outline. RTL, netlist, constraints and targets are the same as in Rev A.
 
-What was run on Rev B of the present RTL: the partition's flow to GDS and its sign-off (SIGNOFF PASS,
-signoff_slice_revb_4 on slice_revb_6), and the top's flow through global routing (top_revb_7, no
-overflow). The top's detailed routing had not ended when these notes were written, so no Rev B top of
-the present RTL has been judged. Rev B's earlier top (top_revb_5, judged by signoff_top_revb_6 with
-the IR and DRC sign-off limits open as for Rev A) carries the RTL before the egress's reset change
-(*Snoop filter specification*, section "Clocks, resets, scan and crossings"), and its hand-off views,
-written from it, are not those of the present design.
+What was run on Rev B: the partition's flow to GDS and its sign-off (SIGNOFF PASS,
+signoff_slice_revb_4 on slice_revb_6); the top's flow to GDS (top_revb_7) and its sign-off
+(signoff_top_revb_7, SIGNOFF OPEN: setup +20.6 ps and hold +4.6 ps met, one slew pin at SS at 0.322 ns
+on the input buffer of a 157 um north port wire, and the two sign-off limits on IR and DRC that also
+stand for Rev A); our checks of scan shift, four-state reset, SLVT share, channels, M7 reservation in
+the layout and the delivered abstract, the clock tree (top skew 75.8 ps at SS), the partitions' clock
+balance and flat timing's setup and hold at SS and FF in both modes (all pass); flat timing's slew (the
+same pin), the tiled IR (1.46% and 1.89%) and the IR sum (2.09% and 2.33%), which miss. The hand-off
+views of Rev B were written from top_revb_7, which is not signed off.

@@ -203,6 +203,6 @@ lines). The report's head, and the first east pins::
     upd6_data[8]        M6       east    295.872  184.016  M6       east    272.192  184.016  moved   same   same
 
 After commit b52714f changed the top's egress reset, Rev B's top was run again from synthesis
-(top_revb_7, global routing without overflow, setup +55.1 ps and hold +10.0 ps under the estimate);
-its detailed routing had not ended when this was written. top_revb_5 and its sign-off above carry
-the earlier RTL (``runs/top_reset_egress.rst``).
+(top_revb_7) and judged by signoff_top_revb_7: SIGNOFF OPEN, setup +20.6 ps and hold +4.6 ps, open
+only one slew pin at SS (0.322 ns) and the IR and DRC tool rows (``runs/top_reset_egress.rst``).
+top_revb_5 and its sign-off above carry the earlier RTL.

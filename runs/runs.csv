@@ -151,3 +151,7 @@ signoff_top_11,2026-12-26,5aa4543,snoop_filter,"sign-off of top_route_10 (varian
 own_checks_s13_a,2026-12-26,4e9ac95,snoop_filter,"own checks on top_route_10 after signoff_top_11: four-state, utilization, channels, SLVT (6.23% top, 18.54% block), cell counts (45,521), M7 (64.5% free; abstract 37.7%), partitions' registers (-15.1 to +7.3 ps SS, +1.5 to +16.5 ps FF), scan shift and M4 pads pass; slice skew 64.0 ps and top skew 111.0 ps at SS (latest registers in gated result-table entries), tiled IR 1.61%/1.98%, IR sum 3.105%/2.814% and flat timing's slew (2 pins at SS; setup +23.1 ps, hold +10.5 ps SS and +3.0 ps FF, no output port over) fail",48,45521,23.1,0,3.0,,,,,top_reset_egress.rst
 ci_s13,2026-12-26,58d6fe2,snoop_filter,"CI (.ci/run) in a fresh clone with an empty HOME at the lowest priority beside top_route_10's detailed routing: passes in 49 min 41 s; top mutants 29 of 30 and 19 of 20 with the new reset test",48,45521,,,,,,,,top_reset_egress.rst
 probe_held_buffers,2026-12-26,5aa4543,snoop_filter,"Rev A from placement to global routing with the held BUFx2 input buffers of 5aa4543, in a scratch build at 4 threads: 20 of 262 held buffers made BUFx2 and still BUFx2 after global routing; no overflow; setup +55.36 ps and hold +10.03 ps under the estimate after two hold rounds (top_route_10: +51.29 ps, +10.01 ps); not routed",48,45521,55.36,,10.03,0,,,,top_reset_egress.rst
+top_revb_7,2026-12-26,902fd7a,snoop_filter,"GDS of Rev B with the egress reset of b52714f and the port changes of 8d54fe6, routed after top_route_10 (at lower priority beside its sign-off): detailed routing clean, 2 h 1 min at 14 threads, 25.9 GB peak; the threshold swap found no cell driver to swap (one pin over 320 ps, input672/A 322.2 ps, a BUFx2 input buffer at the end of a 157 um north port wire); worst setup +20.6 ps and hold +4.6 ps on sign-off's extraction",48,45521,20.6,,4.6,0,,,,top_reset_egress.rst
+signoff_top_revb_7,2026-12-26,5289de3,snoop_filter,"sign-off of top_revb_7 (variant swap, unchanged from base) with --record: SIGNOFF OPEN, 26 checks pass; open only pending items: slew/func/SS and slew/shift/SS (input672/A 0.322 ns), drop/VDD and drop/VSS (1.85%, 2.11%), rule/M4.W.3 (2932); setup +20.6 ps, hold +4.6 ps, clock-pin slew 40.4 ps, mutants 29 of 30 and 19 of 20, 259.3 mW",48,45521,20.6,0,4.6,0,2932,,,top_reset_egress.rst
+own_checks_s13_b,2026-12-26,5289de3,snoop_filter,"own checks on top_revb_7 after signoff_top_revb_7: utilization, channels (8.0 um), SLVT (5.89% top, 18.33% block), M7 (63.5% free; abstract 38.9%), clock tree (top 75.8 ps at SS, 43.7 ps at FF; slice 45.3 ps; partitions -15.0 to +5.7 ps SS, -2.2 to +12.2 ps FF), scan shift and M4 pads pass; tiled IR 1.46%/1.89%, IR sum 2.094%/2.332% and flat timing's slew (1 pin at SS; setup +20.6 ps, hold +17.4 ps at SS) fail",48,45521,20.6,0,,,,,,top_reset_egress.rst
+handoff_s13,2026-12-26,5289de3,snoop_filter,"hand-off views of both revisions from slice_route_6, top_route_10, slice_revb_6 and top_revb_7 (make handoff's steps), and make compare-pins: PIN COMPARISON PASS, 84 top pins moved on the east edge, 1,166 kept",48,45521,,,,,,,,rev_b.rst

@@ -104,16 +104,16 @@ snoop_filter_revb,bench_snoops_per_cycle,3
 snoop_filter_revb,bench_update_backlog_max,0
 snoop_filter_revb,bench_updates_per_cycle,2
 snoop_filter_revb,bench_workload_mean_latency_cycles,10.23
-snoop_filter_revb,cell_area_um2,8664.65
+snoop_filter_revb,cell_area_um2,8708.77
 snoop_filter_revb,core_area_um2,98535.2
 snoop_filter_revb,die_area_um2,101368
 snoop_filter_revb,excepted_endpoints,384
 snoop_filter_revb,exceptions,20
-snoop_filter_revb,hold_slack_ns,0.004656
+snoop_filter_revb,hold_slack_ns,0.004636
 snoop_filter_revb,max_delays_ns,10.889
 snoop_filter_revb,period_ns,0.889
-snoop_filter_revb,power_mw,258.828
-snoop_filter_revb,setup_slack_ns,0.023195
-snoop_filter_revb,synth_cells,45420
+snoop_filter_revb,power_mw,259.314
+snoop_filter_revb,setup_slack_ns,0.020596
+snoop_filter_revb,synth_cells,45521
 snoop_filter_revb,timed_endpoints,49564
-snoop_filter_revb,wire_length_um,534394
+snoop_filter_revb,wire_length_um,542316

@@ -106,6 +106,9 @@ The top's register skew grew from 77.3 to 111.0 ps at SS. The latest registers a
 result-table entries (``g_port[2].g_entry[25]`` and ``[27]`` at 559 ps, ``g_port[0].g_entry[20]`` at
 553 ps, against a mean of 493 ps), as on Rev B's top_revb_5; sign-off's clock checks pass.
 
-Rev B's top (top_revb_7) reached global routing without overflow (setup +55.1 ps, hold +10.0 ps under
-the estimate). Its detailed routing started after Rev A's and had not ended when this record was
-written; it is not judged.
+Rev B's top (top_revb_7) routed clean after Rev A's (2 h, 25.9 GB). signoff_top_revb_7: SIGNOFF OPEN
+with 26 checks passing, setup +20.6 ps and hold +4.6 ps; open only its pending items, one slew pin at
+SS (``input672/A`` 0.322 ns, a ``BUFx2`` input buffer at the end of the 157 um north wire of
+``upd2_data[10]``, which the held-buffer change does not reach), the IR tool rows (1.85%, 2.11%) and
+the DRC tool row (2,932 M4.W.3 markers, all on the SRAM bars). Its top register skew reads 75.8 ps at
+SS (98.4 ps on top_revb_5), within our 80 ps.

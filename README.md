@@ -11,15 +11,15 @@ the crossbars, the snoop tracker, update routing, the epoch controller and the A
 The picture is the routed top of run top_route_10: the four partitions, the spine with the tracker's
 two SRAMs, and the pin groups on each edge (supply nets not drawn). `doc/pictures/snoop_filter_routed.png`
 and `doc/pictures/filter_slice_routed.png` are the full-size pictures of the top and of the routed slice
-(slice_route_6), made by `scripts/layout_picture.py`; `doc/pictures/snoop_filter_revb_routed.png` is
-Rev B's earlier top (top_revb_5, RTL before commit b52714f).
+(slice_route_6), and `doc/pictures/snoop_filter_revb_routed.png` the routed Rev B top (top_revb_7), made by
+`scripts/layout_picture.py`.
 
 ## Status
 
 The block is not signed off. Both partitions give SIGNOFF PASS. The Rev A top gives SIGNOFF OPEN: every
 failing item is listed in `signoff/pending`, keyed to its item, and two of the three open checks are limits of the
-sign-off command (rows whose reason starts with "tool:"). The Rev B top of the present RTL has not been
-judged.
+sign-off command (rows whose reason starts with "tool:"). The Rev B top gives SIGNOFF OPEN in the same
+way.
 
 Every level was built again, in an empty build cache, from the sources of commit 902fd7a (the top's RTL
 of b52714f, whose egress now clears its valids with the first reset stage, and the top flow of
@@ -46,15 +46,19 @@ of b52714f, whose egress now clears its valids with the first reset stage, and t
   - DRC (tool row, `rule/M4.W.3` only): 3,109 markers, the partitions' via pads on their SRAMs'
     supply bars, which the top's DRC does not draw. `make check-m4-pads` finds all of them on those
     bars and no marker of any other rule that sign-off judges.
-- Rev B top, top_revb_7 (the same sources): global routing without overflow (setup +55.1 ps, hold
-  +10.0 ps under the estimate). Its detailed routing started after Rev A's and had not ended when
-  these records were written, so it is not judged. Rev B's earlier top (top_revb_5, judged by
-  signoff_top_revb_6) carries the RTL before commit b52714f (`runs/rev_b.rst`).
-- Hand-off views of Rev A stand under `build/handoff/rev_a/`, written by `make handoff`'s steps
-  (`slice-handoff top-handoff REVISION=a`) from slice_route_6 and top_route_10, which is not signed
-  off. Rev B's and the pin comparison wait for Rev B's routed top.
+- Rev B top, top_revb_7 (the same sources, routed after Rev A's): no overflow, detailed routing clean
+  in 2 hours (25.9 GB). signoff_top_revb_7 (`--record`, at commit 5289de3): SIGNOFF OPEN with 26
+  checks passing. Setup +20.6 ps, hold +4.6 ps, clock-pin slew 40.4 ps at TT. Open, each in
+  `signoff/pending`: one slew pin at SS, 0.322 ns at `input672/A`, the `BUFx2` input buffer of the
+  north pin `upd2_data[10]` at the end of its 157 um port wire (the wire alone, so neither the swap
+  nor the held-buffer change reaches it); the IR tool rows (1.85%, 2.11%; tiled 1.46%, 1.89%) and the
+  DRC tool row (2,932 M4.W.3 markers, all on the SRAM bars by `make check-m4-pads REVISION=b`).
+- Hand-off views of both revisions stand under `build/handoff/rev_a/` and `rev_b/`, written by `make
+  handoff`'s steps from slice_route_6, top_route_10, slice_revb_6 and top_revb_7, none of whose tops
+  is signed off; the pin comparison passes on them (84 top pins moved on the east edge, 1,166 kept).
 
-The table's figures come from these runs. Our own checks ran on top_route_10 after signoff_top_11.
+The table's figures come from these runs. Our own checks ran on top_route_10 after signoff_top_11 and
+on top_revb_7 after signoff_top_revb_7.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,25 +73,25 @@ The table's figures come from these runs. Our own checks ran on top_route_10 aft
 | slice routing, DRC and LVS | clean | clean (DRC on 45 of 224 windows, Rev B 42 of 208; SRAMs as black boxes) | signoff_slice_9, signoff_slice_revb_4 |
 | slice static IR drop | <= 0.6% (the slice's share of 2%) | 0.52% VDD (3.6 mV), 0.46% VSS; Rev B 0.25%, 0.22% | signoff_slice_9, signoff_slice_revb_4 |
 | slice slew | <= 0.32 ns | met in both revisions (worst 0.302 ns, Rev B 0.287 ns) | signoff_slice_9, signoff_slice_revb_4 |
-| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -15.1 to +7.3 ps at SS, +1.5 to +16.5 ps at FF | own check on top_route_10 |
-| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS; Rev B's slice 45.3 ps on slice_revb_5), top 111.0 ps (SS; 69.5 ps at FF); sign-off's clock checks pass | own check on slice_route_6, top_route_10 |
-| SLVT share of cells | <= 35% | slice 24.1%, top 6.2%, block 18.5% | own check on slice_route_6, top_route_10 |
+| partition registers against the top's, routed and extracted | within 25 ps at SS and FF | -15.1 to +7.3 ps at SS, +1.5 to +16.5 ps at FF (Rev B -15.0 to +5.7 ps, -2.2 to +12.2 ps) | own check on top_route_10 (top_revb_7) |
+| register skew | our margins: slice 60 ps, top 80 ps | slice 64.0 ps (SS; Rev B 45.3 ps), top 111.0 ps (SS; 69.5 ps at FF; Rev B 75.8 ps and 43.7 ps); sign-off's clock checks pass | own check on slice_route_6, top_route_10, slice_revb_6, top_revb_7 |
+| SLVT share of cells | <= 35% | slice 24.1%, top 6.2%, block 18.5% (Rev B top 5.9%, block 18.3%) | own check on slice_route_6, top_route_10, top_revb_7 |
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,521 against 44,088 (sheet: about 24,000 and 17,000) | own check |
 | top global routing | no overflow | none | top_route_10, top_revb_7 |
-| top detailed routing | no marker | none | top_route_10 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 with the slice's own bench (27 and 18 by the top's bench alone, which is what counts at a release); top 29 of 30 and 19 of 20 | signoff_slice_9, signoff_top_11 |
+| top detailed routing | no marker | none | top_route_10, top_revb_7 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 with the slice's own bench (27 and 18 by the top's bench alone, which is what counts at a release); top 29 of 30 and 19 of 20 (both revisions) | signoff_slice_9, signoff_top_11, signoff_top_revb_7 |
 | RTL coverage, lines and branches | >= 90% | top 99.7% and 99.2%; the slice's pass | signoff_top_11, signoff_slice_9 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
-| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +28.2 ps, hold +5.9 ps (FF) and +11.1 ps (SS) | signoff_top_11 |
-| top slew, capacitance, fanout | within limits | 2 pins at SS (0.341 and 0.339 ns, the input buffers above), none at TT or FF; capacitance met | signoff_top_11 |
-| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 43.4 ps | signoff_top_11 |
-| flat timing across the hierarchy, both modes | slack >= 0; every pin at most 320 ps | setup +23.1 ps and hold +10.5 ps at SS, hold +3.0 ps at FF; fails on slew at SS on the same 2 pins, none inside the partitions and no output port (12 ports on top_route_9) | own script on top_route_10 |
-| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass | own script on slice_route_6, top_route_10 |
-| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.61% VDD, 1.98% VSS | signoff_top_11; own check on top_route_10 |
-| sum of both levels' static IR drop | <= 2% | 3.11% VDD, 2.81% VSS on sign-off's figures; 2.13% and 2.44% with the tiled top | own checks on top_route_10 |
-| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3, all on the partition SRAMs' supply bars | signoff_top_11; own check on top_route_10 |
-| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um; 64.5% of M7 tracks free in the layout; the abstract closes 37.7% | own checks on top_route_10 and its abstract |
-| top power (workload, TT) | | 259.5 mW | signoff_top_11 |
+| top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +28.2 ps, hold +5.9 ps (FF) and +11.1 ps (SS); Rev B setup +20.6 ps, hold +4.6 ps | signoff_top_11, signoff_top_revb_7 |
+| top slew, capacitance, fanout | within limits | 2 pins at SS (0.341 and 0.339 ns, the input buffers above), none at TT or FF; Rev B 1 pin at SS (0.322 ns); capacitance met | signoff_top_11, signoff_top_revb_7 |
+| top clock-pin slew at TT (sign-off's clocks check) | <= 60 ps | 43.4 ps (Rev B 40.4 ps) | signoff_top_11, signoff_top_revb_7 |
+| flat timing across the hierarchy, both modes | slack >= 0; every pin at most 320 ps | setup +23.1 ps and hold +10.5 ps at SS, hold +3.0 ps at FF; fails on slew at SS on the same 2 pins, none inside the partitions and no output port (12 ports on top_route_9); Rev B setup +20.6 ps, hold +17.4 ps at SS and +4.6 ps at FF, fails on its 1 pin | own script on top_route_10, top_revb_7 |
+| scan shift through every chain | no mismatch | slice 4 chains, top 5 chains, zeros, ones and random starts pass, both revisions | own script on slice_route_6, top_route_10, top_revb_7 |
+| top static IR drop from the assumed bumps | <= 1.4% | sign-off 2.59% VDD, 2.35% VSS (partitions as one node each); our tiled solve 1.61% VDD, 1.98% VSS; Rev B sign-off 1.85%, 2.11%, tiled 1.46%, 1.89% | signoff_top_11, signoff_top_revb_7; own check on top_route_10, top_revb_7 |
+| sum of both levels' static IR drop | <= 2% | 3.11% VDD, 2.81% VSS on sign-off's figures; 2.13% and 2.44% with the tiled top; Rev B 2.09% and 2.33% on sign-off's, 1.71% (met) and 2.11% tiled | own checks on top_route_10, top_revb_7 |
+| top routing, LVS, DRC | clean | routing and LVS clean; DRC 3,109 M4.W.3 (Rev B 2,932), all on the partition SRAMs' supply bars | signoff_top_11, signoff_top_revb_7; own check on top_route_10, top_revb_7 |
+| channels between partitions, M7 reservation | <= 12 um; a third of M7 free | 8.0 um in both revisions; 64.5% of M7 tracks free in the layout (Rev B 63.5%); the abstract closes 37.7% (Rev B 38.9%) | own checks on top_route_10, top_revb_7 and their abstracts |
+| top power (workload, TT) | | 259.5 mW (Rev B 259.3 mW) | signoff_top_11, signoff_top_revb_7 |
 
 ### Closed
 
@@ -117,11 +121,12 @@ The table's figures come from these runs. Our own checks ran on top_route_10 aft
 - Rev A top (top_route_10, signoff_top_11), each in `signoff/pending`: the two slew pins at the held
   input buffers (fix in the flow of commit 5aa4543, probed through global routing, not routed), the IR tool rows and
   the DRC tool row, as above. Flat timing fails on the same two pins.
-- Rev B top: top_revb_7 was not routed to the end in this session and is not judged; nothing of the
-  present RTL has been judged at Rev B's top.
+- Rev B top (top_revb_7, signoff_top_revb_7), each in `signoff/pending`: one slew pin at SS (0.322 ns
+  at the input buffer of a 157 um north port wire), the IR tool rows and the DRC tool row. Flat timing
+  fails on the same pin.
 - Our register skew margins: the Rev A slice reads 64.0 ps against 60 ps, and the Rev A top 111.0 ps
-  against 80 ps at SS. The top's latest registers are those of gated result-table entries (559 ps,
-  against a mean of 493 ps), as on Rev B's earlier top; the fix lies in the clock tree stage and was
+  against 80 ps at SS (Rev B's top 75.8 ps). The Rev A top's latest registers are those of gated
+  result-table entries (559 ps, against a mean of 493 ps); the fix lies in the clock tree stage and was
   not written. Sign-off's own clock checks pass.
 - The IR sum is over 2% on sign-off's figures and with the tiled top.
 - The slice was closed with its inputs driven by a `BUFx4` at its pins; in the block they see up to
