@@ -77,6 +77,8 @@ carries each fix. A later change to the architecture is reviewed the same way an
        output moves, it takes no snoop until its SRAM part has drained.
      - Bench run ``backpressure``, all ``snp_out`` ready low for 16 cycles under three snoops a cycle. No
        snoop is lost or reordered, and the rate returns to three a cycle within 100 cycles of the release.
+       Each port stalled alone for 100 cycles, and all four together for 150, must come to hold its 34
+       snoops, so that a port that never spills fails, and no port may ever hold more.
    * - R7
      - critical
      - A core sized to 51% on the synthesized netlist reads about 53.5% once the flops become scan flops

@@ -264,7 +264,9 @@ it raises valid. Each output port delivers the snoops of its input port in arriv
 A snoop that transfers on ``snp_in<p>`` in cycle 0 appears as ``snp_out<p>_valid`` in cycle 8 when nothing
 contends and ``snp_out<p>_ready`` is high. Each port holds at most 34 accepted snoops that have not left,
 32 in the tracker (each with its own sequence number) and two in the output and skid registers. While
-``snp_out<p>`` is stalled, port p takes snoops while it has room. Once the output moves again, ``snp_in<p>_ready`` stays low
+``snp_out<p>`` is stalled, port p takes snoops while it has room, so a stalled port that keeps a snoop
+offered comes to hold all 34, also when all four ports stall at once and share the tracker's SRAM write.
+Once the output moves again, ``snp_in<p>_ready`` stays low
 until the snoops that port p holds in the tracker's SRAMs have moved back into flops. No snoop is lost or
 reordered by a stall.
 
@@ -356,6 +358,12 @@ followed after at least 20 idle cycles by a snoop for L from a requester other t
 core reset finished and at most one epoch advance between the two. The first sweep writes each of the 256
 sets once without reading it, so an idle slice begins to skip about 258 cycles after the reset, and
 ``EPOCH_STATUS[8]`` rises when the last of the four slices does.
+
+Each table holds two lines of a set, and an insert replaces a line that is still live only when both ways
+of its set hold one. The requirement above therefore also holds for two lines L1 and L2 of one slice and
+one set: after clean-misses from agent a for both, in either order and with either of them sent again, a
+snoop for each must skip a, as long as agent a's clean-misses since the core reset name no third line of
+that set. Once they do, a line stays required only if no other line of its set was inserted after it.
 
 Registers
 ---------
@@ -509,8 +517,8 @@ Concurrent requests
      - The snoop does not skip agent a.
    * - an insert and an invalidate for one set of one table
      - The table's engine performs them in their order of arrival at the slice, which is their order at
-       the port for one agent. Which way an insert replaces is free, since a lost clean-miss only costs a
-       skip.
+       the port for one agent. Which of two live lines an insert replaces is free, since a lost clean-miss
+       only costs a skip.
    * - updates from different agents for one line in the same cycle
      - They go to different tables and do not interact.
    * - an insert that arrives at a full queue

@@ -463,6 +463,12 @@ as the port rule.
 - Each table has one read-modify-write engine with one operation in flight. Inserts, invalidates and
   scrubs of the table take it in arrival order, so a scrub cannot write back a way that an invalidate has
   cleared.
+- A set of a table has two ways, and a way is live when it is valid and its epoch is the current or the
+  previous one. An insert whose tag a valid way holds writes that way's epoch, unless it is current
+  already, and leaves the other way as it is. Otherwise it writes a way that is not live, way 0 first,
+  and only when both ways are live does it replace one, the two in turn. Two lines of one set in one
+  table are therefore both held until a third line of the set is inserted, one of them is filled or
+  they age out.
 - An insert keeps the epoch of its port transfer. It is dropped at write time if that epoch is neither
   the current nor the previous one.
 - Each table queue has 12 places and keeps 6 of them for invalidates, and an insert that arrives when

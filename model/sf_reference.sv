@@ -9,6 +9,7 @@ package sf_reference;
   localparam int SETTLE_CYCLES = 20;
   localparam int HISTORY_DEPTH = 64;
   localparam int TABLE_HISTORY_DEPTH = 32;
+  localparam int TABLE_WAYS = 2;             // ways of a set in one agent's table
 
   // A sweep reads every one of the 256 sets, so two advances never lie closer than 256 cycles.
   localparam longint ADVANCE_SPACING_MIN = 256;
@@ -125,6 +126,7 @@ package sf_reference;
     update_record history[logic [36:0]][$];
     bit history_trimmed[logic [36:0]];
     table_record table_history[NUM_AGENTS][NUM_SLICES][$];
+    longint table_trimmed[NUM_AGENTS][NUM_SLICES];   // cycle of the newest record dropped, or -1
     snoop_record pending[NUM_PORTS][$];
     longint resets[$];
     count_read epoch_reads[$];
@@ -159,6 +161,11 @@ package sf_reference;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         slice_first_skip[slice] = -1;
         slice_swept[slice] = NEVER;
+      end
+      for (int agent = 0; agent < NUM_AGENTS; agent++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          table_trimmed[agent][slice] = -1;
+        end
       end
       resets.push_back(0);
     endfunction
@@ -245,7 +252,7 @@ package sf_reference;
       place.fill = fill;
       table_history[agent][slice].push_back(place);
       if (table_history[agent][slice].size() > TABLE_HISTORY_DEPTH) begin
-        void'(table_history[agent][slice].pop_front());
+        table_trimmed[agent][slice] = table_history[agent][slice].pop_front().cycle;
       end
       if (!fill) begin
         inserts++;
@@ -472,14 +479,19 @@ package sf_reference;
     // A skip is required when the agent's latest update for the line before the snoop is a
     // clean-miss that came at least SETTLE_CYCLES earlier in a quiet period, after its slice had
     // finished the first sweep, with filtering on and at most one advance since. The clean-miss must
-    // not meet other updates of the agent in its slice's queue, and no other line of the agent may
-    // have been inserted into the same set since, because either way may be replaced. Returns why
-    // the skip is required, or "".
+    // not meet other updates of the agent in its slice's queue. A set holds TABLE_WAYS lines, and an
+    // insert replaces a live line only when every way holds one. So while the agent's clean-misses
+    // since the core reset name at most TABLE_WAYS lines of this set, the line stays held. Otherwise
+    // no other line of the agent may have been inserted into the same set since, because either way
+    // may be replaced. Returns why the skip is required, or "".
     function string skip_required(int agent, logic [33:0] line, longint snoop_cycle, longint out_cycle);
       logic [36:0] key;
       int slice;
       update_record latest;
       bit found;
+      bit set_has_room;
+      longint reset_cycle;
+      logic [33:0] set_lines [$];
       key = {agent[2:0], line};
       slice = int'(slice_of(line));
       found = 0;
@@ -505,16 +517,36 @@ package sf_reference;
       if (!known_enabled(snoop_cycle, out_cycle) || advances_most(latest.cycle, snoop_cycle) > 1) begin
         return "";
       end
+      // The lines of this set that the agent's clean-misses named from the core reset to the snoop's
+      // output, counted only while the table's record reaches back to the reset.
+      reset_cycle = last_reset_before(snoop_cycle);
+      set_has_room = 0;
+      if (table_trimmed[agent][slice] < reset_cycle) begin
+        set_lines.push_back(line);
+        foreach (table_history[agent][slice][index]) begin
+          table_record other;
+          other = table_history[agent][slice][index];
+          if (other.cycle >= reset_cycle && other.cycle <= out_cycle && !other.fill
+              && set_of(other.line) == set_of(line) && !(other.line inside {set_lines})) begin
+            set_lines.push_back(other.line);
+          end
+        end
+        set_has_room = set_lines.size() <= TABLE_WAYS;
+      end
       foreach (table_history[agent][slice][index]) begin
         table_record other;
         other = table_history[agent][slice][index];
         if (other.cycle >= latest.cycle - SETTLE_CYCLES && other.cycle < latest.cycle) begin
           return "";
         end
-        if (other.cycle > latest.cycle && other.cycle <= snoop_cycle && other.line != line && !other.fill
+        if (!set_has_room && other.cycle > latest.cycle && other.cycle <= snoop_cycle && other.line != line && !other.fill
             && set_of(other.line) == set_of(line)) begin
           return "";
         end
+      end
+      if (set_lines.size() > 1 && set_has_room) begin
+        return $sformatf("agent %0d sent a clean-miss for line %09h in cycle %0d, and its set holds %0d lines of the agent",
+                         agent, line, latest.cycle, set_lines.size());
       end
       return $sformatf("agent %0d sent a clean-miss for line %09h in cycle %0d", agent, line, latest.cycle);
     endfunction

@@ -33,6 +33,7 @@ module snoop_filter_tb;
   localparam int MAX_ERRORS = 20;
   localparam int LINK_GUARD = 32;             // UPD_LINK_GUARD_CYCLES
   localparam int RESET_RELEASE_MOST = 8;      // pin release to upd_link_up rise, guard aside
+  localparam int PORT_ROOM = 34;              // accepted snoops a port holds: 32 in the tracker, 2 at its output
 
   typedef struct {
     logic [33:0] line;
@@ -646,6 +647,7 @@ module snoop_filter_tb;
       watch_reset_end();
       watch_snoop_inputs();
       watch_snoop_outputs();
+      watch_port_room();
       watch_updates();
       watch_credit_loop();
       watch_link();
@@ -721,6 +723,20 @@ module snoop_filter_tb;
     end
     accepted_window += accepted - accepted_recent[cycle % 16];
     accepted_recent[cycle % 16] = accepted;
+  endfunction
+
+  // No port holds more accepted snoops than its room (Snoop filter interface, "Snoop ports"). Each
+  // time a port goes over, the first cycle is reported.
+  bit over_room [NUM_PORTS];
+
+  function automatic void watch_port_room();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (model.outstanding(port) > PORT_ROOM && !over_room[port]) begin
+        fail($sformatf("port %0d holds %0d accepted snoops, more than its room of %0d",
+                       port, model.outstanding(port), PORT_ROOM));
+      end
+      over_room[port] = model.outstanding(port) > PORT_ROOM;
+    end
   endfunction
 
   function automatic void watch_snoop_outputs();
@@ -2494,6 +2510,17 @@ module snoop_filter_tb;
     endtask
 
     // TEST: BACK-PRESSURE
+    // A stalled port that is offered a snoop must hold PORT_ROOM accepted snoops once it has had
+    // time to fill, 32 in the tracker and two in the output and skid registers.
+    task automatic check_port_full(input int port, input string what);
+      if (snp_in_valid[port] !== 1'b1) begin
+        fail($sformatf("%s: port %0d was offered no snoop at the end of its stall", what, port));
+      end else if (model.outstanding(port) != PORT_ROOM) begin
+        fail($sformatf("%s: port %0d holds %0d snoops with one offered, expected its room of %0d",
+                       what, port, model.outstanding(port), PORT_ROOM));
+      end
+    endtask
+
     task automatic run_backpressure();
       longint release_cycle;
       longint recovered;
@@ -2539,27 +2566,34 @@ module snoop_filter_tb;
       end
       $display("FIGURE backpressure_recovery_cycles %0d", worst);
 
-      // Each port stalled alone until it spills into the tracker's SRAMs and fills them
+      // Each port stalled alone until it spills into the tracker's SRAMs and fills them. The
+      // workload keeps a snoop offered to the stalled port once its queue has backed up, so after 100
+      // cycles it must hold all the snoops it has room for (Snoop filter interface, "Snoop ports").
       for (int port = 0; port < NUM_PORTS; port++) begin
         @(negedge core_clk);
         out_ready_low = NUM_PORTS'(1) << port;
-        wait_cycles(60);
+        wait_cycles(100);
         for (int held = 0; held < NUM_PORTS; held++) begin
           if (model.outstanding(held) > held_max) begin
             held_max = model.outstanding(held);
           end
         end
+        check_port_full(port, "stalled alone for 100 cycles");
         @(negedge core_clk);
         out_ready_low = '0;
         wait_cycles(100);
       end
       $display("backpressure: at most %0d snoops held by one stalled port", held_max);
 
-      // Every port stalled until its SRAM part is full. The ports then share the SRAM reads, so
-      // their flop parts run empty and each refilled snoop leaves right after its read.
+      // Every port stalled until its SRAM part is full, sharing the SRAM's one write a cycle. The
+      // ports then share the SRAM reads, so their flop parts run empty and each refilled snoop
+      // leaves right after its read.
       @(negedge core_clk);
       out_ready_low = '1;
-      wait_cycles(100);
+      wait_cycles(150);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        check_port_full(port, "all four stalled for 150 cycles");
+      end
       @(negedge core_clk);
       out_ready_low = '0;
       wait_cycles(150);
@@ -3409,6 +3443,47 @@ module snoop_filter_tb;
       end
     endtask
 
+    // A set holds two ways, so after clean-misses of one agent for two lines of one set, with no other
+    // line of that set in its table, snoops for both skip the agent (Snoop filter interface, "Skip
+    // rule"). Agents 0 to 3 send the two lines once each; agents 4 to 7 then send the first line
+    // again, which must write only the way that holds it. Each table gets its own set.
+    task automatic two_lines_one_set(input string what);
+      logic [33:0] pair [2];
+      logic [7:0] target;
+      int slice;
+      int requester;
+      int port;
+      for (int agent = 0; agent < NUM_AGENTS; agent++) begin
+        slice = agent % NUM_SLICES;
+        pair[0] = line_in_set(random_line(), 2'(slice), 8'(53 * agent + 7));
+        do begin
+          pair[1] = line_in_set(random_line(), 2'(slice), 8'(53 * agent + 7));
+        end while (pair[1][33:10] == pair[0][33:10]);
+        send_update(agent, pair[0], 0);
+        wait_cycles(SETTLE_CYCLES + 4);
+        send_update(agent, pair[1], 0);
+        wait_cycles(SETTLE_CYCLES + 4);
+        if (agent >= NUM_SLICES) begin
+          send_update(agent, pair[0], 0);
+          wait_cycles(SETTLE_CYCLES + 4);
+        end
+        requester = (agent + 1) % NUM_AGENTS;
+        port = agent % NUM_PORTS;
+        for (int index = 0; index < 2; index++) begin
+          send_snoop(port, pair[index], requester, target);
+          if (target[agent] !== 1'b0) begin
+            string message;
+            message = $sformatf("%s: agent %0d sent clean-misses for lines %09h and %09h", what, agent, pair[0], pair[1]);
+            if (agent >= NUM_SLICES) begin
+              message = {message, " and the first again"};
+            end
+            fail({message, $sformatf(" of slice %0d set %0d, and the snoop for line %09h still targets it (%08b)",
+                                     slice, (53 * agent + 7) % 256, pair[index], target)});
+          end
+        end
+      end
+    endtask
+
     // Every agent but the requester answered clean-miss for the line, so the target is empty. The
     // snoop must still leave its port, between the snoops sent before and after it.
     task automatic requester_alone(input string what);
@@ -3584,6 +3659,9 @@ module snoop_filter_tb;
       apb_write_ok(EPOCH_INTERVAL_OFFSET, EPOCH_INTERVAL_MASK);
       expect_target(1, hot_lines[1], 4, 8'b1110_1111, "before the first sweep");
       wait_first_sweep();
+
+      // Two lines of one set in one table, while the tables are still empty
+      two_lines_one_set("two lines of one set");
 
       // Clean-miss from every agent, one line per slice
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
