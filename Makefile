@@ -10,10 +10,12 @@ all: test
 
 # CONTINUOUS INTEGRATION
 # The function checks of each level and the placed slice with its early constraint run go side
-# by side: four mutant jobs a level and the flow's own threads fill the machine's cores.
+# by side: four mutant jobs a level and the flow's own threads fill the machine's cores. The bench's
+# listed RTL faults come first (about two minutes).
 test: ci
 
 ci:
+	$(MAKE) --no-print-directory check-bench-faults check-bench-faults-case
 	$(MAKE) --no-print-directory -j 3 check-function-slice check-function-top ci-layout
 
 # One flow run at a time, since the top's synthesis reads the slice's abstract.

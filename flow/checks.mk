@@ -152,3 +152,23 @@ bench-busy-slice:
 	timeout 300 $(CHECKS_WORK)/busy_slice/obj/Vsnoop_filter_tb +test=fill_storm +period_ns=0.889 \
 		| tee $(CHECKS_WORK)/busy_slice/run.log | grep -E "busy slice|FIGURE busy|ERROR|BENCH"
 	grep -qx "BENCH PASS" $(CHECKS_WORK)/busy_slice/run.log
+
+# BENCH FAULTS
+# One-line faults of the RTL that the bench must catch at the top's ports (tests/faults), each
+# applied to a copy of rtl/ and run in the runs it names; the unchanged RTL must pass those runs.
+# The clock gate takes the kit's RVT model, renamed as for the four-state check.
+# check-bench-faults-case runs a list whose fault its run cannot catch, and must fail.
+BENCH_FAULTS ?= tests/faults/bench_faults.toml
+
+.PHONY: check-bench-faults check-bench-faults-case
+check-bench-faults:
+	mkdir -p $(CHECKS_WORK)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		> $(CHECKS_WORK)/bench_faults_cells.v
+	python3 scripts/bench_faults.py $(BENCH_FAULTS) $(CHECKS_WORK)/bench_faults \
+		$(CHECKS_WORK)/bench_faults_cells.v $(CHECK_THREADS)
+
+check-bench-faults-case:
+	! $(MAKE) --no-print-directory check-bench-faults BENCH_FAULTS=tests/cases/bench_fault_uncaught.toml \
+		CHECKS_WORK=$(CHECKS_WORK)/case
