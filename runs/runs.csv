@@ -155,3 +155,7 @@ top_revb_7,2026-12-26,902fd7a,snoop_filter,"GDS of Rev B with the egress reset o
 signoff_top_revb_7,2026-12-26,5289de3,snoop_filter,"sign-off of top_revb_7 (variant swap, unchanged from base) with --record: SIGNOFF OPEN, 26 checks pass; open only pending items: slew/func/SS and slew/shift/SS (input672/A 0.322 ns), drop/VDD and drop/VSS (1.85%, 2.11%), rule/M4.W.3 (2932); setup +20.6 ps, hold +4.6 ps, clock-pin slew 40.4 ps, mutants 29 of 30 and 19 of 20, 259.3 mW",48,45521,20.6,0,4.6,0,2932,,,top_reset_egress.rst
 own_checks_s13_b,2026-12-26,5289de3,snoop_filter,"own checks on top_revb_7 after signoff_top_revb_7: utilization, channels (8.0 um), SLVT (5.89% top, 18.33% block), M7 (63.5% free; abstract 38.9%), clock tree (top 75.8 ps at SS, 43.7 ps at FF; slice 45.3 ps; partitions -15.0 to +5.7 ps SS, -2.2 to +12.2 ps FF), scan shift and M4 pads pass; tiled IR 1.46%/1.89%, IR sum 2.094%/2.332% and flat timing's slew (1 pin at SS; setup +20.6 ps, hold +17.4 ps at SS) fail",48,45521,20.6,0,,,,,,top_reset_egress.rst
 handoff_s13,2026-12-26,5289de3,snoop_filter,"hand-off views of both revisions from slice_route_6, top_route_10, slice_revb_6 and top_revb_7 (make handoff's steps), and make compare-pins: PIN COMPARISON PASS, 84 top pins moved on the east edge, 1,166 kept",48,45521,,,,,,,,rev_b.rst
+mutants_slice_s14,2026-12-27,b3fb152,filter_slice,"signoff run filter_slice.toml --only lock,design,bench,coverage,mutants -j 6 with the bench that judges a stalled port's room and two lines of one set: SIGNOFF PARTIAL, 5 checks pass; mutants 28 of 30 and 19 of 20 (27 and 18 by the top's bench alone), survivors 12, 29 and 94; coverage 100% with the slice bench, 99.2% lines and 99.1% branches by the top's bench alone",48,,,,,,,,,mutants.rst
+mutants_top_2,2026-12-27,b3fb152,snoop_filter,"signoff run snoop_filter.toml --only lock,design,bench,coverage,mutants -j 4 with the same bench: SIGNOFF PARTIAL, 5 checks pass; 16 bench items; mutants 29 of 30 and 19 of 20, survivors 13 and 107; coverage 99.7% lines, 99.2% branches",48,,,,,,,,,mutants.rst
+bench_faults_1,2026-12-27,111ab77,snoop_filter,"make check-bench-faults: BENCH FAULTS PASS, 3 faults caught in their runs (tracker spill never, table insert into the other way, tracker SRAM over-fill), the unchanged RTL passes backpressure and skip_cases; make check-bench-faults-case fails as it must (0 of 1 caught)",48,,,,,,,,,mutants.rst
+ci_s14,2026-12-27,111ab77,snoop_filter,".ci/run in a fresh clone with an empty HOME: passed in 947 s; bench faults 3 of 3 caught and the case fails as it must; function checks of both levels pass (lock not applicable outside the project's folder); slice through global placement with its floorplan check and early run, and the top's early run",48,,,,,,,,,mutants.rst

@@ -60,6 +60,13 @@ of b52714f, whose egress now clears its valids with the first reset stage, and t
 The table's figures come from these runs. Our own checks ran on top_route_10 after signoff_top_11 and
 on top_revb_7 after signoff_top_revb_7.
 
+The bench and its reference model changed after those sign-off runs (commit b3fb152; no RTL or flow
+input changed): a stalled port must come to hold its 34 snoops and never more, and two lines of one set
+in one table must both be held. The function checks of the Rev A configurations ran with it
+(mutants_top_2 and mutants_slice_s14, `--only lock,design,bench,coverage,mutants`): bench, coverage and
+mutants pass with the same counts and survivors as before. The Rev B configurations, and the gate-level
+runs of either, have not run with it.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained snoops per cycle | >= 3.00 | 3.00 | bench `workload`, signoff_top_11 |
@@ -79,7 +86,8 @@ on top_revb_7 after signoff_top_revb_7.
 | cells after synthesis against the size derived from the RTL (specification, "Units") | within 10% | slice 25,030 against 24,864; top 45,521 against 44,088 (sheet: about 24,000 and 17,000) | own check |
 | top global routing | no overflow | none | top_route_10, top_revb_7 |
 | top detailed routing | no marker | none | top_route_10, top_revb_7 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 with the slice's own bench (27 and 18 by the top's bench alone, which is what counts at a release); top 29 of 30 and 19 of 20 (both revisions) | signoff_slice_9, signoff_top_11, signoff_top_revb_7 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 with the slice's own bench (27 and 18 by the top's bench alone, which is what counts at a release); top 29 of 30 and 19 of 20 (both revisions); the same with the current bench | signoff_slice_9, signoff_top_11, signoff_top_revb_7; current bench: mutants_slice_s14, mutants_top_2 |
+| listed one-line RTL faults (`tests/faults`) | each caught by the run named | 3 of 3, the unchanged RTL passes | `make check-bench-faults` |
 | RTL coverage, lines and branches | >= 90% | top 99.7% and 99.2%; the slice's pass | signoff_top_11, signoff_slice_9 |
 | fill-window entries | 32 to 48 | 48 | slice_first_synthesis |
 | top setup at SS and hold at SS to FF, routed and extracted | slack >= 0 | setup +28.2 ps, hold +5.9 ps (FF) and +11.1 ps (SS); Rev B setup +20.6 ps, hold +4.6 ps | signoff_top_11, signoff_top_revb_7 |
@@ -99,7 +107,9 @@ on top_revb_7 after signoff_top_revb_7.
 - Protocol models of the messages and of the slice pipeline (`make model`, outside CI).
 - RTL of both levels and the self-checking bench: all twelve sign-off runs pass at both levels. The
   bench holds every snoop output at 0 in any cycle of a core reset in which ready and the link are 0
-  (`runs/top_reset_egress.rst`).
+  (`runs/top_reset_egress.rst`). It requires a stalled port to come to hold its 34 snoops and never
+  more, and two lines of one set in one table to be both held; `make check-bench-faults` shows it
+  catching the one-line faults of the RTL listed in `tests/faults` (`runs/mutants.rst`).
 - Both partitions from RTL to GDS and signed off (signoff_slice_9, signoff_slice_revb_4).
 - The Rev A top routed clean, with setup, hold and clock checks met at sign-off (signoff_top_11). Pins
   keep one track clear of the NoC blockages (`runs/top_route.rst`), the partitions hang on buffer
@@ -153,10 +163,8 @@ on top_revb_7 after signoff_top_revb_7.
 
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
-CI (`make test`) passed in a fresh clone with an empty HOME at commit 58d6fe2 (50 minutes at the
-lowest priority beside a top's detailed routing). The commits after it changed the M4 pad check, the
-top's placement script, one task of the bench (whose bench group passes, `--only lock,design,bench`),
-the records and this file.
+CI (`make test`) passed in a fresh clone with an empty HOME at commit 111ab77 (16 minutes, with the
+bench fault check first). The commits after it changed only the records and this file.
 
 ### RTL freeze
 
@@ -178,7 +186,7 @@ installed with the flow; no kit file is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants at both levels, the slice through global placement with its floorplan check and early sign-off run, and the top's early sign-off run on its synthesized netlist |
+| `make test` | the CI checks: the bench against the listed RTL faults (`make check-bench-faults`, and its case that must fail), lock, design, bench, coverage and mutants at both levels, the slice through global placement with its floorplan check and early sign-off run, and the top's early sign-off run on its synthesized netlist |
 | `make signoff` | both revisions of both levels from their sources to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `make handoff` | the hand-off views of both revisions (GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, sign-off timing reports at SS and FF in both modes, IR reports, verdict, pin order) under `build/handoff/rev_a/` and `rev_b/`, and the pin comparison |
 | `make slice-finish`, `make top-finish` | the flow of one level to GDS; `slice-place`, `top-place` and the other stages stop earlier; `REVISION=b` builds Rev B |
