@@ -194,57 +194,48 @@ bench, as the example in the sign-off help does, and mutants_slice_s11b (``--onl
 mutants,coverage,gatesim``) caught both again, in the run ``restart_percent=50``. The two runs pass on
 the unchanged RTL there as well.
 
-Two one-line faults outside the draw
-------------------------------------
+Listed one-line faults
+----------------------
 
-Two faults that the check's draw does not contain passed every run of the bench, each applied to one
-line of the RTL and seen at the ports of ``snoop_filter``:
+Besides the check's draw, the bench must catch the one-line faults listed in
+``tests/faults/bench_faults.toml``, each seen at the ports of ``snoop_filter``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 20 34 46
 
    * - place
      - change
-     - effect
+     - effect, and the check that sees it
    * - snoop tracker, spill request
      - ``flop_held[port] >= TRACKER_FLOP_ENTRIES`` becomes ``>``
      - While a port's output is stalled its flop count never passes 16, so the port never asks for the
        SRAM write and holds 18 snoops (16 flops, the output and skid registers) instead of 34.
+       ``backpressure`` stalls each port alone for 100 cycles and all four together for 150, and then
+       requires every stalled port that is still offered a snoop to hold 34.
    * - slice table, modify step of an insert
      - ``else if (chosen)`` becomes ``else if (!(chosen))``
      - An insert that misses writes the way that was not chosen, so a second line of a set replaces the
-       first although the other way is free. An insert that hits also writes its tag into the other way,
-       so a set holds one line twice and loses the other.
+       first although the other way is free, and an insert that hits also writes its tag into the other
+       way. The reference model knows that a set holds two lines: while an agent's clean-misses since
+       the core reset name at most two lines of a set, a quiet clean-miss for either is a required
+       skip. ``skip_cases`` has each agent send clean-misses for two lines of one set right after the
+       first sweep (agents 4 to 7 then send the first line again), and a snoop for each line must skip
+       the agent.
+   * - snoop tracker, spill request
+     - ``ram_taken[port] < TRACKER_RAM_ENTRIES`` becomes ``<=``
+     - A port writes a seventeenth SRAM entry. A watcher in every run fails the first cycle in which a
+       port holds more than 34 accepted snoops.
 
-Neither changes a false skip, an order or a count, which is all that the bench judged in these cases:
+Neither of the first two gives a false skip or changes an order or a count; the specification states
+how an insert picks its way, and the interface states both consequences that the ports show (a
+stalled port that keeps a snoop offered comes to hold all 34, and two lines of one set in one table are
+both held). On the RTL the stalled ports fill in 45 to 56 cycles alone and 64 to 77 together, read with
+a probe of the bench that was not kept.
 
-- ``backpressure`` stalled each port alone for 60 cycles and printed the most snoops held ("at most 34
-  snoops held by one stalled port", 18 with the first fault) without judging it, and no other run
-  judged how many snoops a stalled port takes.
-- The reference model required a skip after a clean-miss only if no other line of the agent's set was
-  inserted after it, as if a set held one line. The second fault only loses skips that this rule never
-  required, and the interface then called the way that an insert takes free.
-
-The specification now states how an insert picks its way (an insert that hits writes only its own way, one
-that misses takes a way that is not live before it replaces a live one), and the interface states both
-consequences that the ports show: a stalled port that keeps a snoop offered comes to hold all 34, and
-two lines of one set in one table are both held. The bench judges them so:
-
-- ``backpressure`` now stalls each port alone for 100 cycles and all four together for 150, and then
-  requires every stalled port that is still offered a snoop to hold 34 (on the RTL the ports fill in 45 to
-  56 cycles alone and 64 to 77 together, read with a probe of the bench that was not kept). A watcher in
-  every run fails the first cycle that any port holds more than 34.
-- The reference model knows that a set holds two lines. While an agent's clean-misses since the core
-  reset name at most two lines of a set, a quiet clean-miss for either stays required, whatever was
-  inserted after it. ``skip_cases`` gains a phase right after the first sweep: each agent sends
-  clean-misses for two lines of one set in its own slice, agents 4 to 7 then send the first line again,
-  and a snoop for each line must skip the agent (checked directly, and through the model, since the run
-  judges targets exactly).
-
-We applied each fault by hand to a copy of the RTL and ran the twelve runs on each copy and on the
-unchanged RTL with Verilator (``--binary --timing``). The unchanged RTL passes all twelve. The first
-fault fails ``backpressure`` only, in every port::
+We applied the first two faults by hand to copies of the RTL and ran the twelve runs on each copy and
+on the unchanged RTL with Verilator (``--binary --timing``). The unchanged RTL passes all twelve. The
+first fault fails ``backpressure`` only, in every port::
 
     ERROR cycle 1368: stalled alone for 100 cycles: port 0 holds 18 snoops with one offered, expected its room of 34
     ...
@@ -259,11 +250,9 @@ cap of 20 errors (missed skips from the model, wrong exact targets, and the phas
     ERROR cycle 490: two lines of one set: agent 0 sent clean-misses for lines 163c89225 and 1bd16f246 of slice 0 set 7, and the snoop for line 163c89225 still targets it (11111101)
     BENCH FAIL test=skip_cases stopped after 20 errors
 
-The watcher of the room was seen to fail on a third copy, whose tracker lets a port write a seventeenth
-SRAM entry (``ram_taken < TRACKER_RAM_ENTRIES`` made ``<=``): "port 0 holds 35 accepted snoops, more than
-its room of 34" in cycle 1320 of ``backpressure``, followed by the lost and reordered snoops that the
-overflow causes. The changes add 281 cycles to ``backpressure`` (3,464 to 3,745) and 641 to
-``skip_cases`` (4,082 to 4,723).
+The third fails ``backpressure`` with "port 0 holds 35 accepted snoops, more than its room of 34" in
+cycle 1320, followed by the lost and reordered snoops that the overflow causes. The room checks take
+281 cycles of ``backpressure`` (3,745 in all) and the two-line phase 641 of ``skip_cases`` (4,723).
 
 ``make check-bench-faults`` repeats this from ``tests/faults/bench_faults.toml``: it applies each of the
 three faults to a copy of the RTL, builds the bench and runs the named run, and passes only if each
@@ -278,11 +267,11 @@ fail::
 A fault whose old text is not on its line, and a run that fails without the expected text, were each seen
 to fail the check once with a list changed by hand.
 
-With the new bench, mutants_top_2 and mutants_slice_s14 (``signoff run CONFIG --only
+With this bench, mutants_top_2 and mutants_slice_s14 (``signoff run CONFIG --only
 lock,design,bench,coverage,mutants``, the CI's function checks, Rev A configurations) pass bench,
-coverage and mutants with the same draw and the same survivors as before: top 29 of 30 and 19 of 20
+coverage and mutants with the same draw and the same survivors as signoff_top_11 and signoff_slice_9: top 29 of 30 and 19 of 20
 (13 and 107), slice 28 of 30 and 19 of 20 (12, 29 and 94), 27 and 18 by the top's bench alone. Top
-coverage reads 99.7% of lines and 99.2% of branches, as before.
+coverage reads 99.7% of lines and 99.2% of branches, as in signoff_top_11.
 
 Counts
 ------
@@ -336,3 +325,6 @@ Open
   in mutants_slice_s11b. The Rev B configuration, which includes the same entry, was not run again.
 - The readings of 4, 12, 13, 29, 94, 98 and 107 rest on the steps above and on the signatures of the
   twelve runs. No formal proof was made.
+- The room check of ``backpressure`` reads the held count after fixed waits of 100 and 150 cycles, which
+  the RTL meets in at most 56 and 77. The interface gives no bound on how fast a stalled port fills, so
+  the waits are the bench's choice. The two-line phase sends the first line again but not the second.

@@ -151,6 +151,8 @@ runs of either, have not run with it.
 - Five mutants survive, each read in `runs/mutants.rst` (slice 12, 29 and 94; top 13 and 107). Slice
   mutants 4 and 98 are caught by a bench of the slice alone (`tb/slice_sweep_tb.sv`), which sign-off
   runs as an extra bench and does not count at a release.
+- The bench's room check waits a fixed 100 cycles (150 with all four ports stalled) before it reads a
+  stalled port's count; the RTL fills in at most 56 and 77, and the interface gives no bound of its own.
 - The bench's reset watcher takes all four snoop readies and the link at 0 as the sign that a core
   reset has reached the logic. A second reset that falls while the link is still down from the first,
   with every port back-pressured, could make it fire early; no run has shown it.
