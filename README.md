@@ -166,7 +166,8 @@ runs of either, have not run with it.
 `signoff/pending` lists every sign-off check that is not met yet, with its reason.
 
 CI (`make test`) passed in a fresh clone with an empty HOME at commit 111ab77 (16 minutes, with the
-bench fault check first). The commits after it changed only the records and this file.
+bench fault check first). The commits after it changed only the records, a comment of the fault
+list (whose check passes again at 40d4904) and this file.
 
 ### RTL freeze
 
